@@ -1,0 +1,41 @@
+// ============================================================================
+// msp_reset_sync.sv    Reset synchronizer with release stretch
+// ============================================================================
+
+module msp_reset_sync (
+    input  logic clk,
+    input  logic reset_n,
+    output logic rst
+);
+
+    logic       sampled_n;
+    logic [1:0] release_count_q;
+    logic       rst_q;
+
+    // Input sampling
+    msp_sync #(
+        .WIDTH (1)
+    ) u_sync (
+        .clk (clk),
+        .d   (reset_n),
+        .q   (sampled_n)
+    );
+
+    // Release stretch
+    // The counter has no reset because a low sample clears it. reset_n must
+    // stay low for two clock cycles to be sampled at all.
+    always_ff @(posedge clk) begin
+        if (!sampled_n) begin
+            release_count_q <= 2'd0;
+        end else if (release_count_q != 2'd3) begin
+            release_count_q <= release_count_q + 2'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rst_q <= !sampled_n || release_count_q != 2'd3;
+    end
+
+    assign rst = rst_q;
+
+endmodule
