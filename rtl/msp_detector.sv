@@ -6,6 +6,7 @@ module msp_detector (
     input  logic         clk,
     input  logic         gclk,
     input  logic         rst,
+    input  logic         rst_next,
     output logic         wake,
 
     // Feedback-term store read
@@ -301,8 +302,10 @@ module msp_detector (
         end
     end
 
+    // Both flops are also cleared from rst_next, so det_valid is low in
+    // exactly the cycles in which rst is high with no gate behind the flop.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || rst_next) begin
             det_valid      <= 1'b0;
             dropped_vector <= 1'b0;
         end else begin

@@ -6,6 +6,7 @@ module msp_equalizer (
     input  logic         clk,
     input  logic         gclk,
     input  logic         rst,
+    input  logic         rst_next,
     output logic         wake,
 
     // West port
@@ -32,26 +33,37 @@ module msp_equalizer (
     // ------------------------------------------------------------------------
 
     // After an acceptance rx_ready stays low for 7 cycles, so vectors are at
-    // least 8 cycles apart.
+    // least 8 cycles apart. ready_q is cleared from rst_next to keep rx_ready
+    // low in exactly the cycles in which rst is high, and rises in the first
+    // cycle after the reset.
     logic         ready_q;
     logic [2:0]   hold_count_q;
     logic         accept;
 
-    assign accept   = rx_valid && ready_q && !rst;
+    assign accept   = rx_valid && ready_q;
     assign rx_ready = ready_q;
 
     always_ff @(posedge clk) begin
+        if (rst_next) begin
+            ready_q <= 1'b0;
+        end else if (rst) begin
+            ready_q <= 1'b1;
+        end else if (accept) begin
+            ready_q <= 1'b0;
+        end else if (hold_count_q != 3'd0) begin
+            ready_q <= (hold_count_q == 3'd1);
+        end else begin
+            ready_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (rst) begin
-            ready_q      <= 1'b1;
             hold_count_q <= '0;
         end else if (accept) begin
-            ready_q      <= 1'b0;
             hold_count_q <= 3'd7;
         end else if (hold_count_q != 3'd0) begin
-            ready_q      <= (hold_count_q == 3'd1);
             hold_count_q <= hold_count_q - 3'd1;
-        end else begin
-            ready_q      <= 1'b1;
         end
     end
 

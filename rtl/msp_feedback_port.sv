@@ -6,6 +6,7 @@ module msp_feedback_port (
     input  logic         clk,
     input  logic         gclk,
     input  logic         rst,
+    input  logic         rst_next,
     output logic         wake,
     output logic         busy,
 
@@ -50,13 +51,13 @@ module msp_feedback_port (
     logic         read_taken_q;
     logic         pf_valid_q;
     logic [31:0]  pf_data_q;
-    logic [3:0]   beat_q;
+    logic [DATA_BEATS:0] beat_q;
     logic         beat_accepted;
     logic         last_beat_accepted;
 
     assign pending_any        = |pending_q;
     assign beat_accepted      = pf_valid_q && pf_ready;
-    assign last_beat_accepted = beat_accepted && beat_q == 4'(DATA_BEATS);
+    assign last_beat_accepted = beat_accepted && beat_q[DATA_BEATS];
 
     // ------------------------------------------------------------------------
     // Pending bitmap
@@ -200,17 +201,45 @@ module msp_feedback_port (
     // Beat output
     // ------------------------------------------------------------------------
 
-    // beat_q counts the data beats already loaded into the output register.
+    // beat_q is one-hot, bit n set when n data beats have been loaded into
+    // the output register. next_word_q holds the next data beat, selected
+    // one beat ahead so that the wide selection of pf_rd_data does not sit
+    // in front of the port register.
+    logic        beat_advance;
+    logic [31:0] next_word;
+    logic [31:0] next_word_q;
+
+    assign beat_advance = beat_accepted && !beat_q[DATA_BEATS];
+
     always_ff @(posedge gclk) begin
         if (state_q == SEND_WAIT) begin
-            beat_q <= 4'd0;
-        end else if (beat_accepted && beat_q != 4'(DATA_BEATS)) begin
-            beat_q <= beat_q + 4'd1;
+            beat_q <= (DATA_BEATS + 1)'(1);
+        end else if (beat_advance) begin
+            beat_q <= beat_q << 1;
         end
     end
 
+    always_comb begin
+        next_word = '0;
+        for (int n = 0; n < DATA_BEATS - 1; n++) begin
+            if (beat_q[n]) begin
+                next_word = next_word | pf_rd_data[32*(n + 1) +: 32];
+            end
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (state_q == SEND_WAIT) begin
+            next_word_q <= pf_rd_data[31:0];
+        end else if (beat_advance) begin
+            next_word_q <= next_word;
+        end
+    end
+
+    // pf_valid_q is also cleared from rst_next, so pf_valid is low in exactly
+    // the cycles in which rst is high with no gate behind the flop.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || rst_next) begin
             pf_valid_q <= 1'b0;
         end else if (state_q == SEND_WAIT && pf_rd_valid) begin
             pf_valid_q <= 1'b1;
@@ -222,8 +251,8 @@ module msp_feedback_port (
     always_ff @(posedge clk) begin
         if (state_q == SEND_WAIT && pf_rd_valid) begin
             pf_data_q <= {HEADER_MARK, 16'h0000, pick_block_q};
-        end else if (beat_accepted && beat_q != 4'(DATA_BEATS)) begin
-            pf_data_q <= pf_rd_data[32*beat_q +: 32];
+        end else if (beat_advance) begin
+            pf_data_q <= next_word_q;
         end
     end
 

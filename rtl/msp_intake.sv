@@ -6,6 +6,7 @@ module msp_intake (
     input  logic         clk,
     input  logic         gclk,
     input  logic         rst,
+    input  logic         rst_next,
     output logic         wake,
 
     input  logic         ce_valid,
@@ -26,6 +27,7 @@ module msp_intake (
 
     // A beat waits one more cycle on the always-on clock because the unit
     // gate opens two edges after the port register is loaded.
+    logic        ready_q;
     logic        port_valid_q;
     logic [95:0] port_data_q;
     logic [7:0]  port_block_q;
@@ -36,14 +38,19 @@ module msp_intake (
     logic [7:0]  beat_block_q;
     logic [1:0]  beat_row_q;
 
-    assign ce_ready = 1'b1;
+    // ce_ready is low in exactly the cycles in which rst is high.
+    always_ff @(posedge clk) begin
+        ready_q <= !rst_next;
+    end
+
+    assign ce_ready = ready_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             port_valid_q <= 1'b0;
             beat_valid_q <= 1'b0;
         end else begin
-            port_valid_q <= ce_valid;
+            port_valid_q <= ce_valid && ready_q;
             beat_valid_q <= port_valid_q;
         end
     end

@@ -5,7 +5,8 @@
 module msp_reset_sync (
     input  logic clk,
     input  logic reset_n,
-    output logic rst
+    output logic rst,
+    output logic rst_next
 );
 
     logic       sampled_n;
@@ -32,8 +33,12 @@ module msp_reset_sync (
         end
     end
 
+    // rst_next is the value rst takes at the next edge. The port flops load
+    // from it, so the ports need no reset mask behind the flop.
+    assign rst_next = !sampled_n || release_count_q != 2'd3;
+
     always_ff @(posedge clk) begin
-        rst_q <= !sampled_n || release_count_q != 2'd3;
+        rst_q <= rst_next;
     end
 
     assign rst = rst_q;

@@ -54,18 +54,21 @@ module msp_top #(
     // ------------------------------------------------------------------------
 
     logic rst;
+    logic rst_next;
     logic apb_rst;
 
     msp_reset_sync u_core_reset_sync (
-        .clk     (clk),
-        .reset_n (rst_n),
-        .rst     (rst)
+        .clk      (clk),
+        .reset_n  (rst_n),
+        .rst      (rst),
+        .rst_next (rst_next)
     );
 
     msp_reset_sync u_apb_reset_sync (
-        .clk     (apb_pclk),
-        .reset_n (apb_presetn),
-        .rst     (apb_rst)
+        .clk      (apb_pclk),
+        .reset_n  (apb_presetn),
+        .rst      (apb_rst),
+        .rst_next ()
     );
 
     // ------------------------------------------------------------------------
@@ -129,7 +132,6 @@ module msp_top #(
     // Channel intake
     // ------------------------------------------------------------------------
 
-    logic         intake_ce_ready;
     logic         cs_wr_req;
     logic [7:0]   cs_wr_block;
     logic [383:0] cs_wr_data;
@@ -139,9 +141,10 @@ module msp_top #(
         .clk          (clk),
         .gclk         (intake_gclk),
         .rst          (rst),
+        .rst_next     (rst_next),
         .wake         (intake_wake),
         .ce_valid     (ce_valid),
-        .ce_ready     (intake_ce_ready),
+        .ce_ready     (ce_ready),
         .ce_data      (ce_data),
         .ce_block     (ce_block),
         .ce_row       (ce_row),
@@ -212,7 +215,6 @@ module msp_top #(
     // Receive path
     // ------------------------------------------------------------------------
 
-    logic         equalizer_rx_ready;
     logic         rx_rd_req;
     logic [7:0]   rx_rd_block;
     logic         rx_cap_strobe;
@@ -222,16 +224,16 @@ module msp_top #(
     logic         eqd_first;
     logic [33:0]  eqd_lane_a;
     logic [33:0]  eqd_lane_b;
-    logic         detector_det_valid;
     logic         dropped_vector;
 
     msp_equalizer u_equalizer (
         .clk                (clk),
         .gclk               (receive_gclk),
         .rst                (rst),
+        .rst_next           (rst_next),
         .wake               (equalizer_wake),
         .rx_valid           (rx_valid),
-        .rx_ready           (equalizer_rx_ready),
+        .rx_ready           (rx_ready),
         .rx_data            (rx_data),
         .rx_block           (rx_block),
         .rx_rd_req          (rx_rd_req),
@@ -248,6 +250,7 @@ module msp_top #(
         .clk                (clk),
         .gclk               (receive_gclk),
         .rst                (rst),
+        .rst_next           (rst_next),
         .wake               (detector_wake),
         .rx_cap_strobe      (rx_cap_strobe),
         .rx_cap_block_valid (rx_cap_block_valid),
@@ -255,7 +258,7 @@ module msp_top #(
         .eqd_first          (eqd_first),
         .eqd_lane_a         (eqd_lane_a),
         .eqd_lane_b         (eqd_lane_b),
-        .det_valid          (detector_det_valid),
+        .det_valid          (det_valid),
         .det_label          (det_label),
         .det_value          (det_value),
         .dropped_vector     (dropped_vector)
@@ -319,7 +322,6 @@ module msp_top #(
     // Precoder feedback port
     // ------------------------------------------------------------------------
 
-    logic        feedback_pf_valid;
     logic        feedback_busy;
     logic [2:0]  pending_window_sel;
     logic [31:0] pending_window;
@@ -328,6 +330,7 @@ module msp_top #(
         .clk                 (clk),
         .gclk                (feedback_gclk),
         .rst                 (rst),
+        .rst_next            (rst_next),
         .wake                (feedback_wake),
         .busy                (feedback_busy),
         .ps_write_event      (ps_write_event),
@@ -337,7 +340,7 @@ module msp_top #(
         .pf_rd_grant         (pf_rd_grant),
         .pf_rd_valid         (pf_rd_valid),
         .pf_rd_data          (pf_rd_data),
-        .pf_valid            (feedback_pf_valid),
+        .pf_valid            (pf_valid),
         .pf_ready            (pf_ready),
         .pf_data             (pf_data),
         .cfg_feedback_enable (cfg_feedback_enable),
@@ -383,13 +386,8 @@ module msp_top #(
     );
 
     // ------------------------------------------------------------------------
-    // Port masks and scan
+    // Scan
     // ------------------------------------------------------------------------
-
-    assign rx_ready  = equalizer_rx_ready & ~rst;
-    assign ce_ready  = intake_ce_ready & ~rst;
-    assign pf_valid  = feedback_pf_valid & ~rst;
-    assign det_valid = detector_det_valid & ~rst;
 
     // The chains are stitched by the flow. Until then the outputs are tied low.
     assign scan_out = 9'd0;

@@ -23,18 +23,21 @@ module msp_control_tb;
     always #(APB_PS / 2) apb_pclk = ~apb_pclk;
 
     logic rst;
+    logic rst_next;
     logic apb_rst;
 
     msp_reset_sync u_core_reset_sync (
-        .clk     (clk),
-        .reset_n (rst_n),
-        .rst     (rst)
+        .clk      (clk),
+        .reset_n  (rst_n),
+        .rst      (rst),
+        .rst_next (rst_next)
     );
 
     msp_reset_sync u_apb_reset_sync (
-        .clk     (apb_pclk),
-        .reset_n (apb_presetn),
-        .rst     (apb_rst)
+        .clk      (apb_pclk),
+        .reset_n  (apb_presetn),
+        .rst      (apb_rst),
+        .rst_next ()
     );
 
     // ------------------------------------------------------------------------
@@ -137,6 +140,7 @@ module msp_control_tb;
         .clk          (clk),
         .gclk         (intake_gclk),
         .rst          (rst),
+        .rst_next     (rst_next),
         .wake         (intake_wake),
         .ce_valid     (ce_valid),
         .ce_ready     (ce_ready),
@@ -192,6 +196,7 @@ module msp_control_tb;
         .clk                 (clk),
         .gclk                (feedback_gclk),
         .rst                 (rst),
+        .rst_next            (rst_next),
         .wake                (feedback_wake),
         .busy                (feedback_busy),
         .ps_write_event      (ps_write_event),
@@ -303,10 +308,14 @@ module msp_control_tb;
     // North port
     // ------------------------------------------------------------------------
 
-    // Bench processes on clk drive and sample at the falling edge.
-    logic ce_ready_port;
-
-    assign ce_ready_port = ce_ready & ~rst;
+    // Bench processes on clk drive and sample at the falling edge. The port
+    // flops must follow the core reset cycle for cycle.
+    always @(negedge clk) begin
+        if (rst !== 1'bx) begin
+            check(ce_ready === !rst, "ce_ready against the core reset");
+            check(!(rst && pf_valid), "pf_valid high in reset");
+        end
+    end
 
     task automatic send_row(input logic [7:0] block, input logic [1:0] row, input logic [95:0] data);
         ce_valid = 1'b1;
@@ -314,7 +323,7 @@ module msp_control_tb;
         ce_row   = row;
         ce_data  = data;
         #1;
-        while (!ce_ready_port) begin
+        while (!ce_ready) begin
             @(negedge clk);
             #1;
         end
@@ -587,7 +596,7 @@ module msp_control_tb;
 
         // Reset
         repeat (4) @(negedge clk);
-        check(!ce_ready_port, "ce_ready high in reset");
+        check(!ce_ready, "ce_ready high in reset");
         rst_n       = 1'b1;
         apb_presetn = 1'b1;
         repeat (8) @(posedge apb_pclk);

@@ -16,6 +16,7 @@ module msp_receive_tb;
     // ------------------------------------------------------------------------
 
     logic clk = 1'b0;
+    logic rst_next = 1'b1;
     logic rst = 1'b1;
     logic gclk;
     logic enable_q;
@@ -23,6 +24,12 @@ module msp_receive_tb;
     logic detector_wake;
 
     always #(PERIOD_NS / 2.0) clk = !clk;
+
+    // The stimulus drives rst_next, and rst follows it at the next edge as
+    // it does behind the reset synchronizer.
+    always @(posedge clk) begin
+        rst <= rst_next;
+    end
 
     always_ff @(posedge clk) begin
         enable_q <= equalizer_wake || detector_wake || rst;
@@ -61,6 +68,7 @@ module msp_receive_tb;
         .clk                (clk),
         .gclk               (gclk),
         .rst                (rst),
+        .rst_next           (rst_next),
         .wake               (equalizer_wake),
         .rx_valid           (rx_valid),
         .rx_ready           (rx_ready),
@@ -80,6 +88,7 @@ module msp_receive_tb;
         .clk                (clk),
         .gclk               (gclk),
         .rst                (rst),
+        .rst_next           (rst_next),
         .wake               (detector_wake),
         .rx_cap_strobe      (rx_cap_strobe),
         .rx_cap_block_valid (rx_cap_block_valid),
@@ -196,16 +205,21 @@ module msp_receive_tb;
         gated_edges++;
     end
 
-    // The top masks rx_ready and det_valid with the reset, and so does this
-    // bench. The unit's own outputs must be low from the second reset edge.
+    // rx_ready and det_valid are the port flops. They must be low in every
+    // cycle with rst high, and rx_ready high in the first cycle after it.
     logic rst_q = 1'b1;
 
     always @(posedge clk) begin
         cycle++;
         rst_q <= rst;
 
-        if (rst && rst_q && (rx_ready || det_valid)) begin
+        if (rst && (rx_ready || det_valid)) begin
             $display("FAIL cycle %0d: rx_ready or det_valid high in reset", cycle);
+            mismatches++;
+        end
+
+        if (rst_q && !rst && !rx_ready) begin
+            $display("FAIL cycle %0d: rx_ready low after reset", cycle);
             mismatches++;
         end
 
@@ -263,16 +277,16 @@ module msp_receive_tb;
 
     initial begin
         wait_cycles(6);
-        rst = 1'b0;
+        rst_next = 1'b0;
         wait_cycles(4);
 
         for (int n = 0; n < vector_count; n++) begin
             if (vector_lines[n][136]) begin
                 rx_valid = 1'b0;
                 wait_cycles(9);
-                rst = 1'b1;
+                rst_next = 1'b1;
                 wait_cycles(4);
-                rst = 1'b0;
+                rst_next = 1'b0;
             end else if (vector_lines[n][135:120] != 0) begin
                 rx_valid = 1'b0;
                 wait_cycles(int'(vector_lines[n][135:120]));
