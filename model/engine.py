@@ -64,9 +64,9 @@ class Params:
 DEFAULT = Params()
 
 # pipeline latencies (cycles from issue to the first cycle that can read the result)
-ROTATOR_LATENCY = 19       # iterations + 5
-MAC_LATENCY = 12           # from the read of the last row
-SCALAR_LATENCY = 28        # from the issue slot
+ROTATOR_LATENCY = 21       # iterations + 7, with the operand and write-back registers
+MAC_LATENCY = 14           # from the read of the last row
+SCALAR_LATENCY = 29        # from the issue slot
 SCALAR_SLOT_SPREAD = 2     # issue falls in beat cycle 0 to 2 (three contexts)
 BEAT = 4
 
@@ -770,10 +770,10 @@ def decompose_float(h):
 # Cycle counts
 # ============================================================================
 
-# load, bus pick, 38 result beats and 6 cycles of result pipeline
-BLOCK_OVERHEAD = 46
-# a degenerate block sends no results and commits 43 cycles sooner
-DEGENERATE_SAVING = 43
+# load, bus pick, 38 result beats and 8 cycles of result pipeline
+BLOCK_OVERHEAD = 48
+# a degenerate block sends no results and commits 45 cycles sooner
+DEGENERATE_SAVING = 45
 # commit done to the next read request when dirty blocks wait
 SELECT_CYCLES = 4
 

@@ -198,11 +198,20 @@ module msp_engine_context (
     logic [35:0] element [48];
     logic [5:0]  read_a;
     logic [5:0]  read_b;
+    logic [5:0]  read_a_q;
+    logic [5:0]  read_b_q;
     logic [35:0] element_a;
     logic [35:0] element_b;
 
-    assign element_a = element[read_a];
-    assign element_b = element[read_b];
+    // Read addresses are registered, so every element read lands one cycle
+    // after its issue cycle.  This keeps the decode off the 48-way mux.
+    always_ff @(posedge gclk) begin
+        read_a_q <= read_a;
+        read_b_q <= read_b;
+    end
+
+    assign element_a = element[read_a_q];
+    assign element_b = element[read_b_q];
 
     logic        write_a;
     logic        write_b;
@@ -210,6 +219,31 @@ module msp_engine_context (
     logic [5:0]  write_b_address;
     logic [35:0] write_a_data;
     logic [35:0] write_b_data;
+
+    // write-back register
+    logic        write_a_q;
+    logic        write_b_q;
+    logic [5:0]  write_a_address_q;
+    logic [5:0]  write_b_address_q;
+    logic [35:0] write_a_data_q;
+    logic [35:0] write_b_data_q;
+
+    always_ff @(posedge gclk) begin
+        if (rst) begin
+            write_a_q <= 1'b0;
+            write_b_q <= 1'b0;
+        end else begin
+            write_a_q <= write_a;
+            write_b_q <= write_b;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        write_a_address_q <= write_a_address;
+        write_b_address_q <= write_b_address;
+        write_a_data_q    <= write_a_data;
+        write_b_data_q    <= write_b_data;
+    end
 
     always_ff @(posedge gclk) begin
         for (int e = 0; e < 48; e++) begin
@@ -221,10 +255,10 @@ module msp_engine_context (
                 end else begin
                     element[e] <= 36'd0;
                 end
-            end else if (write_a && write_a_address == 6'(e)) begin
-                element[e] <= write_a_data;
-            end else if (write_b && write_b_address == 6'(e)) begin
-                element[e] <= write_b_data;
+            end else if (write_a_q && write_a_address_q == 6'(e)) begin
+                element[e] <= write_a_data_q;
+            end else if (write_b_q && write_b_address_q == 6'(e)) begin
+                element[e] <= write_b_data_q;
             end
         end
     end
@@ -396,22 +430,70 @@ module msp_engine_context (
         end
     end
 
-    always_comb begin
-        if (op == OP_VEC) begin
-            issue_x[0] = form_x[0];
-            issue_y[0] = form_y[0];
-            issue_x[1] = form_x[1];
-            issue_y[1] = form_y[1];
-        end else if (pair) begin
-            issue_x[0] = widen(element_a[17:0]);
-            issue_y[0] = widen(element_b[17:0]);
-            issue_x[1] = widen(element_a[35:18]);
-            issue_y[1] = widen(element_b[35:18]);
+    // ------------------------------------------------------------------------
+    // Operand stages
+    // ------------------------------------------------------------------------
+    // The rotator sees an issue two cycles late: one cycle for the element
+    // read, one for the operand register.  Controls and the scalar forms,
+    // read in the issue cycle, travel alongside.
+
+    logic [24:0]        issue_tag;
+    logic [1:0]         issue_valid_d    [2];
+    logic [1:0]         issue_vector_d   [2];
+    logic [1:0][1:0]    issue_angle_d    [2];
+    logic [24:0]        issue_tag_d      [2];
+    logic               issue_form_d     [2];
+    logic               issue_pair_d     [2];
+    logic signed [22:0] form_x_d         [2][2];
+    logic signed [22:0] form_y_d         [2][2];
+    logic [35:0]        operand_a;
+    logic [35:0]        operand_b;
+
+    always_ff @(posedge gclk) begin
+        if (rst) begin
+            issue_valid_d[0] <= 2'b00;
+            issue_valid_d[1] <= 2'b00;
         end else begin
-            issue_x[0] = widen(element_a[17:0]);
-            issue_y[0] = widen(element_a[35:18]);
-            issue_x[1] = widen(element_b[17:0]);
-            issue_y[1] = widen(element_b[35:18]);
+            issue_valid_d[0] <= issue_valid;
+            issue_valid_d[1] <= issue_valid_d[0];
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        issue_vector_d[0] <= issue_vector;
+        issue_angle_d[0]  <= issue_angle;
+        issue_tag_d[0]    <= issue_tag;
+        issue_form_d[0]   <= (op == OP_VEC);
+        issue_pair_d[0]   <= pair;
+        form_x_d[0]       <= form_x;
+        form_y_d[0]       <= form_y;
+        issue_vector_d[1] <= issue_vector_d[0];
+        issue_angle_d[1]  <= issue_angle_d[0];
+        issue_tag_d[1]    <= issue_tag_d[0];
+        issue_form_d[1]   <= issue_form_d[0];
+        issue_pair_d[1]   <= issue_pair_d[0];
+        form_x_d[1]       <= form_x_d[0];
+        form_y_d[1]       <= form_y_d[0];
+        operand_a         <= element_a;
+        operand_b         <= element_b;
+    end
+
+    always_comb begin
+        if (issue_form_d[1]) begin
+            issue_x[0] = form_x_d[1][0];
+            issue_y[0] = form_y_d[1][0];
+            issue_x[1] = form_x_d[1][1];
+            issue_y[1] = form_y_d[1][1];
+        end else if (issue_pair_d[1]) begin
+            issue_x[0] = widen(operand_a[17:0]);
+            issue_y[0] = widen(operand_b[17:0]);
+            issue_x[1] = widen(operand_a[35:18]);
+            issue_y[1] = widen(operand_b[35:18]);
+        end else begin
+            issue_x[0] = widen(operand_a[17:0]);
+            issue_y[0] = widen(operand_a[35:18]);
+            issue_x[1] = widen(operand_b[17:0]);
+            issue_y[1] = widen(operand_b[35:18]);
         end
     end
 
@@ -419,7 +501,6 @@ module msp_engine_context (
     // Rotator and write-back
     // ------------------------------------------------------------------------
 
-    logic [24:0]        issue_tag;
     logic [24:0]        result_tag;
     logic [1:0]         rotated_valid;
     logic [1:0][22:0]   rotated_x;
@@ -432,12 +513,12 @@ module msp_engine_context (
     ) rotator (
         .gclk         (gclk),
         .rst          (rst),
-        .issue_valid  (issue_valid),
-        .issue_vector (issue_vector),
-        .issue_angle  (issue_angle),
+        .issue_valid  (issue_valid_d[1]),
+        .issue_vector (issue_vector_d[1]),
+        .issue_angle  (issue_angle_d[1]),
         .issue_x      (issue_x),
         .issue_y      (issue_y),
-        .issue_tag    (issue_tag),
+        .issue_tag    (issue_tag_d[1]),
         .result_valid (rotated_valid),
         .result_x     (rotated_x),
         .result_y     (rotated_y),
@@ -475,6 +556,35 @@ module msp_engine_context (
     // Column products and result scaling
     // ------------------------------------------------------------------------
 
+    // the multipliers take the rows one cycle late, with the element reads
+    logic               mac_read_q;
+    logic               mac_first_q;
+    logic               mac_last_q;
+    logic               mac_lane_q;
+    logic               stream_read_q;
+    logic [20:0]        stream_factor_q;
+    logic [1:0]         stream_store_q;
+    logic [3:0]         stream_index_q;
+
+    always_ff @(posedge gclk) begin
+        if (rst) begin
+            mac_read_q    <= 1'b0;
+            stream_read_q <= 1'b0;
+        end else begin
+            mac_read_q    <= mac_read;
+            stream_read_q <= stream_read;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        mac_first_q     <= (beat_index == 2'd0);
+        mac_last_q      <= (beat_index == 2'd3);
+        mac_lane_q      <= lane;
+        stream_factor_q <= stream_factor;
+        stream_store_q  <= stream_store;
+        stream_index_q  <= stream_index;
+    end
+
     logic               norm_valid;
     logic               norm_lane;
     logic               norm_negative;
@@ -485,16 +595,16 @@ module msp_engine_context (
     msp_engine_mac mac (
         .gclk          (gclk),
         .rst           (rst),
-        .mac_read      (mac_read),
-        .mac_first     (beat_index == 2'd0),
-        .mac_last      (beat_index == 2'd3),
-        .mac_lane      (lane),
+        .mac_read      (mac_read_q),
+        .mac_first     (mac_first_q),
+        .mac_last      (mac_last_q),
+        .mac_lane      (mac_lane_q),
         .element_a     (element_a),
         .element_b     (element_b),
-        .stream_read   (stream_read),
-        .stream_factor (stream_factor),
-        .stream_store  (stream_store),
-        .stream_index  (stream_index),
+        .stream_read   (stream_read_q),
+        .stream_factor (stream_factor_q),
+        .stream_store  (stream_store_q),
+        .stream_index  (stream_index_q),
         .norm_valid    (norm_valid),
         .norm_lane     (norm_lane),
         .norm_negative (norm_negative),

@@ -117,13 +117,16 @@ module msp_engine_mac (
     end
 
     // ------------------------------------------------------------------------
-    // Multipliers, three stages
+    // Multipliers, four stages
     // ------------------------------------------------------------------------
-    // Operands are registered, then three 18 x 7 partial products, then their
-    // sum.
+    // Operands are registered, then six 18 x 4 and 18 x 3 pieces, then three
+    // 18 x 7 partial products, then their sum.
 
     logic signed [17:0] left_q       [2];
     logic signed [20:0] right_q      [2];
+    logic signed [21:0] piece_high   [2][2];
+    logic signed [22:0] piece_mid    [2][2];
+    logic signed [22:0] piece_low    [2][2];
     logic signed [24:0] partial_high [2];
     logic signed [25:0] partial_mid  [2];
     logic signed [25:0] partial_low  [2];
@@ -131,34 +134,40 @@ module msp_engine_mac (
 
     always_ff @(posedge gclk) begin
         for (int m = 0; m < 2; m++) begin
-            left_q[m]       <= left[m];
-            right_q[m]      <= right[m];
-            partial_high[m] <= left_q[m] * $signed(right_q[m][20:14]);
-            partial_mid[m]  <= left_q[m] * $signed({1'b0, right_q[m][13:7]});
-            partial_low[m]  <= left_q[m] * $signed({1'b0, right_q[m][6:0]});
-            product[m]      <= (39'(partial_high[m]) <<< 14) + (39'(partial_mid[m]) <<< 7) + 39'(partial_low[m]);
+            left_q[m]        <= left[m];
+            right_q[m]       <= right[m];
+            piece_high[m][1] <= left_q[m] * $signed(right_q[m][20:17]);
+            piece_high[m][0] <= left_q[m] * $signed({1'b0, right_q[m][16:14]});
+            piece_mid[m][1]  <= left_q[m] * $signed({1'b0, right_q[m][13:10]});
+            piece_mid[m][0]  <= left_q[m] * $signed({1'b0, right_q[m][9:7]});
+            piece_low[m][1]  <= left_q[m] * $signed({1'b0, right_q[m][6:3]});
+            piece_low[m][0]  <= left_q[m] * $signed({1'b0, right_q[m][2:0]});
+            partial_high[m]  <= (25'(piece_high[m][1]) <<< 3) + 25'(piece_high[m][0]);
+            partial_mid[m]   <= (26'(piece_mid[m][1]) <<< 3) + 26'(piece_mid[m][0]);
+            partial_low[m]   <= (26'(piece_low[m][1]) <<< 3) + 26'(piece_low[m][0]);
+            product[m]       <= (39'(partial_high[m]) <<< 14) + (39'(partial_mid[m]) <<< 7) + 39'(partial_low[m]);
         end
     end
 
-    // control one to four stages behind the operands
-    logic [3:0] phase_late   [4];
-    logic       stream_late  [4];
-    logic       first_late   [4];
-    logic       last_late    [4];
-    logic       lane_late    [4];
-    logic [1:0] store_late   [4];
-    logic [3:0] index_late   [4];
+    // control one to five stages behind the operands
+    logic [3:0] phase_late   [5];
+    logic       stream_late  [5];
+    logic       first_late   [5];
+    logic       last_late    [5];
+    logic       lane_late    [5];
+    logic [1:0] store_late   [5];
+    logic [3:0] index_late   [5];
 
     always_ff @(posedge gclk) begin
         if (rst) begin
-            for (int stage = 0; stage < 4; stage++) begin
+            for (int stage = 0; stage < 5; stage++) begin
                 phase_late[stage]  <= 4'd0;
                 stream_late[stage] <= 1'b0;
             end
         end else begin
             phase_late[0]  <= phase;
             stream_late[0] <= streaming;
-            for (int stage = 1; stage < 4; stage++) begin
+            for (int stage = 1; stage < 5; stage++) begin
                 phase_late[stage]  <= phase_late[stage-1];
                 stream_late[stage] <= stream_late[stage-1];
             end
@@ -171,7 +180,7 @@ module msp_engine_mac (
         lane_late[0]  <= lane;
         store_late[0] <= store;
         index_late[0] <= index;
-        for (int stage = 1; stage < 4; stage++) begin
+        for (int stage = 1; stage < 5; stage++) begin
             first_late[stage] <= first_late[stage-1];
             last_late[stage]  <= last_late[stage-1];
             lane_late[stage]  <= lane_late[stage-1];
@@ -191,26 +200,26 @@ module msp_engine_mac (
     logic signed [39:0] imaginary_next;
 
     always_ff @(posedge gclk) begin
-        if (phase_late[2][3]) begin
+        if (phase_late[3][3]) begin
             pair_sum <= 40'(product[0]) - 40'(product[1]);
         end else begin
             pair_sum <= 40'(product[0]) + 40'(product[1]);
         end
     end
 
-    assign imaginary_next = (first_late[3] ? 40'sd0 : imaginary_part) + pair_sum;
+    assign imaginary_next = (first_late[4] ? 40'sd0 : imaginary_part) + pair_sum;
 
     always_ff @(posedge gclk) begin
-        if (phase_late[3][0]) begin
-            difference <= (first_late[3] ? 40'sd0 : difference) + pair_sum;
+        if (phase_late[4][0]) begin
+            difference <= (first_late[4] ? 40'sd0 : difference) + pair_sum;
         end
-        if (phase_late[3][1]) begin
+        if (phase_late[4][1]) begin
             difference <= difference - pair_sum;
         end
-        if (phase_late[3][2]) begin
-            real_part <= (first_late[3] ? 40'sd0 : real_part) + pair_sum;
+        if (phase_late[4][2]) begin
+            real_part <= (first_late[4] ? 40'sd0 : real_part) + pair_sum;
         end
-        if (phase_late[3][3]) begin
+        if (phase_late[4][3]) begin
             imaginary_part <= imaginary_next;
         end
     end
@@ -231,7 +240,7 @@ module msp_engine_mac (
     logic signed [39:0] final_ci;
     logic               final_lane;
 
-    assign finish = phase_late[3][3] && last_late[3];
+    assign finish = phase_late[4][3] && last_late[4];
 
     always_ff @(posedge gclk) begin
         if (rst) begin
@@ -246,7 +255,7 @@ module msp_engine_mac (
             final_x    <= difference;
             final_cr   <= real_part;
             final_ci   <= imaginary_next;
-            final_lane <= lane_late[3];
+            final_lane <= lane_late[4];
         end
     end
 
@@ -321,7 +330,7 @@ module msp_engine_mac (
 
     always_ff @(posedge gclk) begin
         for (int m = 0; m < 2; m++) begin
-            if (store_late[2] == FEEDBACK) begin
+            if (store_late[3] == FEEDBACK) begin
                 rounded[m] <= product[m][38:18] + 21'(product[m][17]);
             end else begin
                 rounded[m] <= 21'($signed(product[m][38:23])) + 21'(product[m][22]);
@@ -331,9 +340,9 @@ module msp_engine_mac (
 
     always_comb begin
         for (int m = 0; m < 2; m++) begin
-            if (store_late[3] == FEEDBACK && rounded[m] > 21'sd32767) begin
+            if (store_late[4] == FEEDBACK && rounded[m] > 21'sd32767) begin
                 beat_part[m] = 16'h7FFF;
-            end else if (store_late[3] == FEEDBACK && rounded[m] < -21'sd32767) begin
+            end else if (store_late[4] == FEEDBACK && rounded[m] < -21'sd32767) begin
                 beat_part[m] = 16'h8001;
             end else begin
                 beat_part[m] = rounded[m][15:0];
@@ -345,14 +354,14 @@ module msp_engine_mac (
         if (rst) begin
             res_valid <= 1'b0;
         end else begin
-            res_valid <= stream_late[3];
+            res_valid <= stream_late[4];
         end
     end
 
     always_ff @(posedge gclk) begin
-        res_store <= store_late[3];
-        res_index <= index_late[3];
-        case (store_late[3])
+        res_store <= store_late[4];
+        res_index <= index_late[4];
+        case (store_late[4])
             2'd0:    res_data <= {8'd0, beat_part[1][11:0], beat_part[0][11:0]};
             2'd1:    res_data <= {4'd0, beat_part[1][13:0], beat_part[0][13:0]};
             default: res_data <= {beat_part[1], beat_part[0]};

@@ -30,7 +30,7 @@ module msp_engine_scalar (
     // Control pipeline
     // ------------------------------------------------------------------------
 
-    localparam int DEPTH = STEPS + 5;
+    localparam int DEPTH = STEPS + 6;
 
     logic       valid     [DEPTH];
     logic [1:0] op        [DEPTH];
@@ -70,7 +70,7 @@ module msp_engine_scalar (
     logic [21:0] b;
     logic [21:0] factor;
     logic [22:0] other;
-    logic        saturate [1:4];
+    logic        saturate [1:5];
 
     always_ff @(posedge gclk) begin
         a <= issue_a;
@@ -89,29 +89,37 @@ module msp_engine_scalar (
         saturate[2] <= saturate[1];
         saturate[3] <= saturate[2];
         saturate[4] <= saturate[3];
+        saturate[5] <= saturate[4];
     end
 
     // ------------------------------------------------------------------------
-    // Product, three stages
+    // Product, four stages
     // ------------------------------------------------------------------------
 
+    logic [23:0] other_wide;
+    logic [24:0] piece   [8];
     logic [27:0] partial [4];
     logic [33:0] sum_low;
     logic [34:0] sum_high;
     logic [43:0] product;
-    logic [21:0] divisor [2:4];
+    logic [21:0] divisor [2:5];
+
+    assign other_wide = {1'b0, other};
 
     always_ff @(posedge gclk) begin
-        partial[0] <= factor * other[5:0];
-        partial[1] <= factor * other[11:6];
-        partial[2] <= factor * other[17:12];
-        partial[3] <= factor * other[22:18];
+        for (int p = 0; p < 8; p++) begin
+            piece[p] <= factor * other_wide[3*p +: 3];
+        end
         divisor[2] <= factor;
+        for (int p = 0; p < 4; p++) begin
+            partial[p] <= {piece[2*p+1], 3'd0} + 28'(piece[2*p]);
+        end
+        divisor[3] <= divisor[2];
         sum_low    <= {partial[1], 6'd0} + 34'(partial[0]);
         sum_high   <= {1'b0, partial[3], 6'd0} + 35'(partial[2]);
-        divisor[3] <= divisor[2];
-        product    <= {sum_high[31:0], 12'd0} + 44'(sum_low);
         divisor[4] <= divisor[3];
+        product    <= {sum_high[31:0], 12'd0} + 44'(sum_low);
+        divisor[5] <= divisor[4];
     end
 
     // ------------------------------------------------------------------------
@@ -141,15 +149,15 @@ module msp_engine_scalar (
         logic [k:0]       quotient;
         logic             saturated;
 
-        assign sqrt_mode = (op[k+4] != RECIP);
+        assign sqrt_mode = (op[k+5] != RECIP);
 
         if (k == 0) begin : first
             assign radicand_in         = product;
             assign remainder_in        = sqrt_mode ? 26'd0 : DIVIDEND_TOP;
             assign quotient_in_shifted = 1'b0;
-            assign trial               = sqrt_mode ? 26'd1 : {4'd0, divisor[4]};
-            assign saturated_in        = saturate[4] && !sqrt_mode;
-            assign radicand_next       = sqrt_mode ? radicand_in[NEXT-1:0] : {{(NEXT-22){1'b0}}, divisor[4]};
+            assign trial               = sqrt_mode ? 26'd1 : {4'd0, divisor[5]};
+            assign saturated_in        = saturate[5] && !sqrt_mode;
+            assign radicand_next       = sqrt_mode ? radicand_in[NEXT-1:0] : {{(NEXT-22){1'b0}}, divisor[5]};
         end else begin : later
             assign radicand_in         = step[k-1].radicand;
             assign remainder_in        = step[k-1].remainder;

@@ -152,7 +152,7 @@ module msp_top_smoke_tb;
         apb_transfer(1'b0, 12'h000, 32'd0);
         check(!read_error && read_data == 32'h4D535031, "ID");
         apb_transfer(1'b0, 12'h004, 32'd0);
-        check(!read_error && read_data[1:0] == 2'd2, "CONFIG");
+        check(!read_error && read_data[1:0] == 2'(dut.NUM_ROTATORS), "CONFIG");
         $display("FIGURE rotators %0d", read_data[1:0]);
         apb_transfer(1'b0, 12'h008, 32'd0);
         check(!read_error && read_data == 32'h3, "CONTROL");
