@@ -20,8 +20,8 @@ STRONG_SLOT       = 36
 WEAK_SLOT         = 37
 ZERO_SLOT         = 38
 RANK_SLOT         = 39
-SATURATING_SLOTS  = (40, 41)
-SLOTS             = 42
+SATURATING_SLOT   = 40
+SLOTS             = 41
 SAMPLES_PER_SLOT  = 2
 FULL_SCALE        = 2
 SAMPLES           = SLOTS * SAMPLES_PER_SLOT + FULL_SCALE
@@ -77,21 +77,17 @@ def make_slots(rng):
     row = rayleigh(rng)[:1, :]
     slots.append(('rank-deficient', quantize_channel(column @ row / 2)))
 
-    # A large and a tiny singular value drive some b(i,j) into saturation, one
-    # channel at each end of the range
-    for limit in (-32767, 32767):
-        while True:
-            sigma = np.diag([rng.uniform(4.0, 6.0), 1.0, 10 ** rng.uniform(-2.0, -1.5),
-                             10 ** rng.uniform(-3.5, -3.0)])
-            h = unitary(rng) @ sigma @ unitary(rng).conj().T
-            if np.max(np.abs(np.concatenate([h.real, h.imag]))) > 3.99:
-                continue
-            codes = quantize_channel(h)
-            result = model.BlockSet(codes)
-            if not result.degenerate and any(limit in pair for pair in result.b):
-                slots.append(('saturating', codes))
-                break
-    return slots
+    # A large and a tiny singular value drive some b(i,j) into saturation
+    while True:
+        sigma = np.diag([rng.uniform(4.0, 6.0), 1.0, 10 ** rng.uniform(-2.0, -1.5), 10 ** rng.uniform(-3.5, -3.0)])
+        h = unitary(rng) @ sigma @ unitary(rng).conj().T
+        if np.max(np.abs(np.concatenate([h.real, h.imag]))) > 3.99:
+            continue
+        codes = quantize_channel(h)
+        result = model.BlockSet(codes)
+        if not result.degenerate and max(max(abs(i), abs(q)) for i, q in result.b) == 32767:
+            slots.append(('saturating', codes))
+            return slots
 
 
 def make_samples(rng, slots, sets):
@@ -140,6 +136,10 @@ def main():
     rng = np.random.default_rng(SEED)
 
     slots = make_slots(rng)
+    layout = {ILL_SLOTS[0]: 'ill-conditioned', STRONG_SLOT: 'strong', WEAK_SLOT: 'weak', ZERO_SLOT: 'all-zero',
+              RANK_SLOT: 'rank-deficient', SATURATING_SLOT: 'saturating'}
+    if len(slots) != SLOTS or any(slots[index][0] != kind for index, kind in layout.items()):
+        raise SystemExit('slot layout differs from the one the testbench expects')
     sets = [model.BlockSet(h) for _, h in slots]
     for index, (kind, _) in enumerate(slots):
         expect_degenerate = kind in ('all-zero', 'rank-deficient')

@@ -120,13 +120,8 @@ def feedback_frame(block, precoder):
 
 
 # ----------------------------------------------------------------------------
-# Slicer and labels
+# Labels
 # ----------------------------------------------------------------------------
-
-
-def slice_axis(value):
-    level = 2 * (value // 2) + 1
-    return max(-31, min(31, level))
 
 
 def gray_label(level):
