@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile             Build, check and sign off msp
+# ============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+FLOW_HOME     ?= /opt/orfs/flow
+NUM_CORES     ?= 8
+DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
+BUILD         ?= $(CURDIR)/build/orfs
+
+RESULTS := $(BUILD)/results/asap7/msp/base
+LOGS    := $(BUILD)/logs/asap7/msp/base
+REPORTS := $(BUILD)/reports/asap7/msp/base
+OBJECTS := $(BUILD)/objects/asap7/msp/base
+STAMPS  := $(BUILD)/stamps
+VIEWS   := $(BUILD)/views
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(DESIGN_CONFIG) NUM_CORES=$(NUM_CORES) WORK_HOME=$(BUILD) \
+       RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(OBJECTS)
+
+SIGNOFF = signoff run signoff/msp.toml -j $(NUM_CORES)
+
+.PHONY: all synth floorplan place cts route final views ci signoff model \
+        check-floorplan check-floorplan-case clean FORCE
+.DELETE_ON_ERROR:
+
+all: final views
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs or of the stage before it
+# changes. File dates play no part.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+INPUTS_synth     ?= design.json $(RTL_FILES) constraints/msp_func.sdc \
+                    flow/config.mk flow/synth.mk $(wildcard flow/synth/*.tcl)
+INPUTS_floorplan ?= flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/rc.tcl \
+                    flow/scan/swap.tcl
+INPUTS_place     ?= flow/place.tcl flow/detail_place.tcl flow/scan/stitch.tcl
+INPUTS_cts       ?= flow/cts.tcl
+INPUTS_route     ?=
+INPUTS_final     ?=
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
+$(STAMPS)/place.hash:     $(STAMPS)/floorplan.hash
+$(STAMPS)/cts.hash:       $(STAMPS)/place.hash
+$(STAMPS)/route.hash:     $(STAMPS)/cts.hash
+$(STAMPS)/final.hash:     $(STAMPS)/route.hash
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*) /dev/null; cat $(filter %.hash,$^) /dev/null; } \
+	  | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan.py RUN_LOG_NAME_STEM=2_0_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each timing view is written in a session with one corner loaded, because
+# with both loaded the fast view takes the slow clock-to-output.
+views: $(STAMPS)/final.done
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds      $(VIEWS)/msp.gds
+	cp $(RESULTS)/6_final.v        $(VIEWS)/msp.v
+	cp $(RESULTS)/6_final.sdc      $(VIEWS)/msp.sdc
+	cp $(RESULTS)/6_final.spef     $(VIEWS)/msp.spef
+	cp $(RESULTS)/msp_top.lef      $(VIEWS)/msp.lef
+	cp $(RESULTS)/msp_top_slow.lib $(VIEWS)/msp_slow.lib
+	cp $(RESULTS)/msp_top_fast.lib $(VIEWS)/msp_fast.lib
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_INPUT=$(RESULTS)/3_place.odb
+
+# The case is a floorplan with three known faults, so the check must fail on
+# it and name each of them.
+check-floorplan-case:
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+	    RUN_LOG_NAME_STEM=check_floorplan_case \
+	    CHECK_INPUT=$(CURDIR)/tests/cases/floorplan_faults.def
+	grep -q "FAIL u_store/u_eq1/u_macro is R0"         $(LOGS)/check_floorplan_case.log
+	grep -q "FAIL u_store/u_cs1/u_macro pins face east" $(LOGS)/check_floorplan_case.log
+	grep -q "det_valid on the north side, not east"    $(LOGS)/check_floorplan_case.log
+
+ci:
+	$(SIGNOFF) --only lock,design,bench,mutants
+	$(MAKE) --no-print-directory place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
+
+signoff: all
+	$(SIGNOFF)
+
+model:
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,83 @@
+# ============================================================================
+# config.mk            ORFS design settings for msp
+# ============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME     = msp_top
+export DESIGN_NICKNAME = msp
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+MSP_ROOT       := $(PROJECT_DIR)
+SYNTH_SETTINGS ?= $(FLOW_DIR)/synth.mk
+include $(SYNTH_SETTINGS)
+
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+    'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+
+export MSP_FUNC_SDC ?= $(PROJECT_DIR)/constraints/msp_func.sdc
+export SDC_FILE      = $(MSP_FUNC_SDC)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The fakeram views are typical only, so the same file serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+
+export FLOORPLAN_DEF      = $(RESULTS_DIR)/2_0_floorplan.def
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+export SCAN_SWAP_TCL   ?= $(FLOW_DIR)/scan/swap.tcl
+export SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan/stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Timing-driven placement repaired the design at high overflow and took 46
+# minutes at this size. Timing is repaired after placement and after the
+# tree instead.
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets are measured from the built tree, so timing is repaired once
+# the SDC has been read again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

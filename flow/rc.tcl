@@ -1,0 +1,10 @@
+# ============================================================================
+# rc.tcl               Layer parasitics for every stage
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops grid analysis
+# (PSM-0021). These values are the extraction rules' own.
+set_layer_rc -layer M8 -resistance 8.4E-03
+set_layer_rc -layer M9 -resistance 8.9E-03
