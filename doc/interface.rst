@@ -299,7 +299,7 @@ that holds a block finishes it.
 
 The engine's program takes the same number of cycles for every block and at
 every NUM_ROTATORS. From its channel read grant to the end of its commit a
-block takes 2,760 cycles (2,717 when degenerate), one more when a receive read
+block takes 3,098 cycles (3,053 when degenerate), one more when a receive read
 delays its commit, and more when it waits for another context to finish
 streaming its results. A block must not take more than 4,000 cycles, and the
 sustained cycles a block times NUM_ROTATORS must be at most 8,000.

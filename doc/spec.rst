@@ -27,8 +27,8 @@ beside the APB3 register file.
 The design is one flat level named ``msp`` (top module ``msp_top``) on ASAP7,
 with a core clock of 943 ps, an APB clock of 10 ns and 12 SRAM macros. Its RTL
 parameter ``NUM_ROTATORS`` (1 to 3) sets the number of engine contexts. What is
-seen at the ports and registers is specified in the interface specification
-(``doc/interface.rst``), which this document does not repeat.
+seen at the ports and registers is specified in the Sprayhead-MSP interface
+specification, which this document does not repeat.
 
 2 Targets
 =========
@@ -416,41 +416,42 @@ run for one sweep of margin.
 The microprogram runs one microinstruction a beat of 4 cycles. A vector
 operation handles a column pair of 4 rows, a row pair of 4 columns or a phase
 turn of one column of R and V, two elements a cycle. The latencies that set the
-schedule are 19 cycles through the rotator (operand, quadrant, 14
-micro-rotations, 2 of gain correction and the write), 12 cycles through the
-multiply-accumulate unit and 28 cycles through the scalar unit, which is
-pipelined and takes one issue a cycle. A rotation issued one cycle after the
-vectoring that sets its angle already uses the new angle, so rotations chain
-behind vectorings without waiting.
+schedule are 21 cycles through the rotator (operand select, operand register,
+quadrant, 14 micro-rotations, 2 of gain correction and the write), 14 cycles
+through the multiply-accumulate unit and 29 cycles through the scalar unit,
+which is pipelined and takes one issue a cycle. The operand and write
+registers and the extra multiplier stages were added after the first
+placement, where the unregistered paths missed by up to 441 ps. A rotation
+issued one cycle after the vectoring that sets its angle already uses the new
+angle, so rotations chain behind vectorings without waiting.
 
-One Jacobi round takes 27 beats (108 cycles) for both pairs: 2 beats of wait
-for the previous rotations, the two multiply-accumulate pairs (4 beats each), 2
-beats of wait, vectoring of c on both lanes, the phase turns of both q columns,
-2 beats of wait, vectoring for rho, 4 beats of wait, vectoring for the half
-angles, and the rotations of R and V for both pairs. A sweep is 81 beats and
-five sweeps 405 beats (1,620 cycles). The QR, the geometric mean, the three GMD
-steps with the swap step, the final QR and the reciprocals take 271 beats
-(1,084 cycles). The schedule is bound by latency, and the rotator is busy in
-741 of the 2,708 program cycles.
+A Jacobi round handles both disjoint pairs: the multiply-accumulate pairs, the
+vectoring of c on both lanes, the phase turns of both q columns, the vectoring
+for rho and for the half angles, and the rotations of R and V, with waits for
+latency between them. Five sweeps of three rounds are followed by the QR, the
+geometric mean, the three GMD steps with the swap step, the final QR and the
+reciprocals. The schedule is bound by latency, and the rotator is busy in 741
+of the 3,044 program cycles.
 
-The cycle counts are given below. The block count adds the load, the bus pick,
-the 38 result beats and 6 cycles of result pipeline (46 cycles) and the store
-port's read and commit latencies of 3 cycles each. The sustained count adds the
-4 cycles from a commit done to the next read request.
+The cycle counts are given below, from ``cycle_counts()`` in the model and from
+the engine unit bench. The block count adds the load, the bus pick, the 38
+result beats and the result pipeline (48 cycles) and the store port's read and
+commit latencies of 3 cycles each. The sustained count adds the 4 cycles from a
+commit done to the next read request.
 
 ======================================================  =========================
 Count                                                   Cycles
 ======================================================  =========================
-Program                                                 2,708
-Block, channel read grant to commit done                2,760 (limit 4,000)
-Degenerate block                                        2,717
-Sustained cycles a block x ``NUM_ROTATORS``, model      2,764 (limit 8,000)
-Sustained x ``NUM_ROTATORS``, unit bench (N = 1, 2, 3)  2,767, 2,776, 2,973
-Longest block under load (N = 2, 3)                     2,801, 2,840
-Table refresh of 256 blocks (N = 1, 2, 3)               0.67 ms, 0.33 ms, 0.22 ms
+Program (761 beats)                                     3,044
+Block, channel read grant to commit done                3,098 (limit 4,000)
+Degenerate block                                        3,053
+Sustained cycles a block x ``NUM_ROTATORS``, model      3,102 (limit 8,000)
+Sustained x ``NUM_ROTATORS``, unit bench (N = 1, 2, 3)  3,105, 3,116, 3,336
+Longest block under load (N = 2, 3)                     3,141, 3,182
+Table refresh of 256 blocks (N = 1, 2, 3)               0.75 ms, 0.38 ms, 0.25 ms
 ======================================================  =========================
 
-A block takes longer than 2,760 cycles only when a receive read delays its
+A block takes longer than 3,098 cycles only when a receive read delays its
 commit by a cycle or when it waits for the result bus while another context
 streams, which is what the longest figures show.
 
@@ -845,7 +846,8 @@ Run                          Purpose
 
 The testbench prints each figure on a ``FIGURE`` line, which sign-off names
 with the prefix ``bench_``. The sign-off limits hold the figures below, and the
-results are those of the workload run on the RTL at two rotators.
+results are those of the workload run on the RTL at one rotator, the count set
+for the block.
 
 ===========================  ==================================================================  =======================  ================
 Figure                       Definition                                                          Limit                    Result
@@ -853,16 +855,14 @@ Figure                       Definition                                         
 ``bench_cycles_per_vector``  Cycles between the first and last accepted vector over N - 1, with  8 or fewer               8.000
                              ``rx_valid`` held high for at least 1,000 vectors on valid blocks
 ``bench_latency_cycles``     Largest count of edges from acceptance to registered ``det_valid``  29 or fewer              21
-``bench_decomp_cycles``      (LAST_COMMIT - FIRST_READ) / COMMITTED_BLOCKS over at least         Times rotators, 8,000    1,387.9, times 2
-                             4 x ``NUM_ROTATORS`` dirty blocks                                   or fewer                 is 2,776
-``bench_rotators``           ``NUM_ROTATORS``, read from CONFIG over APB                                                  2
-``bench_block_cycles``       BLOCK_CYCLES_MAX, the longest single block                          4,000 or fewer, held by  2,803
+``bench_decomp_cycles``      (LAST_COMMIT - FIRST_READ) / COMMITTED_BLOCKS over at least         Times rotators, 8,000    3,101.2
+                             4 x ``NUM_ROTATORS`` dirty blocks                                   or fewer
+``bench_rotators``           ``NUM_ROTATORS``, read from CONFIG over APB                                                  1
+``bench_block_cycles``       BLOCK_CYCLES_MAX, the longest single block                          4,000 or fewer, held by  3,099
                                                                                                  the testbench
 ===========================  ==================================================================  =======================  ================
 
-At one rotator every run also passes, with ``bench_decomp_cycles`` at 2,763.5
-and ``bench_block_cycles`` at 2,761. The mixed-set run saw one mixed vector in
-8 updates. The testbench does not cover counter wrap at 2^32, and scan and
+The mixed-set run saw one mixed vector in 8 updates. The testbench does not cover counter wrap at 2^32, and scan and
 gate-level runs are left to their own scripts and to sign-off.
 
 13.3 Sign-off
@@ -897,7 +897,7 @@ reaches it. Vectors in between are equalized against the wrong precoder. The
 block holds one set of words a block and has no switch-over signal, so the
 modem must allow for this limitation. Inside the block the precoder follows the
 commit closely, because the feedback port sends a block in about 20 cycles
-while each context takes about 2,760 cycles a block. The window is therefore
+while each context takes about 3,100 cycles a block. The window is therefore
 set mainly by the feedback channel and the transmitter.
 
 The east port has no ready. The logic that takes the decisions must accept a
