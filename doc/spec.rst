@@ -100,6 +100,30 @@ these counts make one rotator. One rotator meets the refresh target
 (section 6.4), because every context decomposes a block of its own and the
 program is the same at every count.
 
+The flow's own synthesis at one rotator, after the pipelining of section 6.4,
+gives the counts below (run r05 of the run records). The block is about 2.6
+times its estimate of 50,000 cells, almost all of it in the engine, and stays
+within the sign-off size limit. No function was cut or added to move the count.
+
+=====================  ==========
+Unit                   Cells
+=====================  ==========
+Channel intake         1,089
+Decomposition engine   95,065
+Store ports            8,507
+Space equalizer        12,304
+Cancellation detector  5,623
+Feedback port          3,394
+Register file          2,414
+Wrappers and top       69
+Total                  128,465
+=====================  ==========
+
+The engine splits into the rotator (33,033), the scalar unit (23,215), the
+context registers and sequencer (19,428), the multiply-accumulate unit
+(14,489), the selector (4,041) and the microcode table (707). The cell area is
+14,835 um2 beside 15,449 um2 of macros.
+
 4 Receive path
 ==============
 
@@ -683,15 +707,19 @@ of the first synthesis, checked at global route, and fixed at RTL freeze.
 
 The counts of section 3 are larger than the estimate, and the same derivation
 gives the outlines below. The cell areas include about 300 um2 of tap and end
-cells. The outline for one rotator rests on the unit counts and stays an
-estimate until the flow synthesizes that size.
+cells.
 
 ========  ==============  =======  ===============  =================  =====================
 Rotators  Source          Cells    Cell area (um2)  Core at 53% (um2)  Outline at 1.2:1 (um)
 ========  ==============  =======  ===============  =================  =====================
-1         Unit counts     74,000   12,500           52,700             252 x 210
+1         Full synthesis  128,465  16,540           60,400             269.2 x 224.4
 2         Full synthesis  157,844  19,700           66,300             282 x 235
 ========  ==============  =======  ===============  =================  =====================
+
+At one rotator the cell area counts 14,835 um2 from synthesis, 1,089 um2 that
+the scan flops add and 309 um2 of taps and end cells. ``flow/floorplan.py``
+derives the core from these figures, and the placed design of run r05 starts at
+53.2% utilization.
 
 The macro rows keep their form at either size. The taller outline widens the
 middle band to about 42 um or 67 um, and the wider one widens the two logic

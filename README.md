@@ -1,0 +1,77 @@
+# Sprayhead-MSP
+
+Sprayhead-MSP is the 4x4 MIMO spatial processor of a microwave backhaul modem. For each of 256 subcarrier blocks it
+decomposes the channel estimate by the geometric mean decomposition, sends the precoder back to the transmitter
+over the feedback port, and detects received vectors with a two-lane space equalizer and four-layer successive
+cancellation to 1024-QAM. The block is one flat level, `msp` (top module `msp_top`), on ASAP7 at 943 ps with 12
+SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, the ports and registers in
+`doc/interface.rst`, and the plan review in `doc/design_review.rst`.
+
+![Placed block, coloured by unit](runs/r05_place.png)
+
+## Status
+
+The design is **not signed off**. Specification, reference model, full-size RTL, testbench, constraints and the
+flow through placement are in place. Clock tree, routing, GDS and the full sign-off run have not been built yet,
+and placed timing misses the clock. The figures below come from commit `bf32379` (RTL, model and testbench) and
+its placement run r05 (`runs/r05_pipelined_paths.rst`).
+
+The table gives each target of the specification against the measured result.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput | 8 cycles a vector or fewer | 8.000 | testbench, `+test=workload` |
+| Receive latency | 29 edges or fewer | 21 | testbench, `+test=workload` |
+| Decomposition, one block | 4,000 cycles or fewer | 3,099 | testbench, `bench_block_cycles` |
+| Decomposition, sustained x rotators | 8,000 or fewer | 3,101.2 x 1 | testbench, `bench_decomp_cycles` |
+| Rotators | 1 to 3 | 1 | CONFIG register, `bench_rotators` |
+| Cells | about 50,000 (estimate) | 128,465 synthesized, 137,894 placed | r05 |
+| Outline | 1.2:1 at 53% starting utilization | core 269.2 x 224.4 um, 53.2% | r05, `scripts/check_floorplan.py` |
+| Setup at SS, 943 ps | no violation at sign-off | -357 ps placed, before timing repair (TNS -22.1 ns) | r05, ideal clocks |
+| Hold at FF | no violation at sign-off | not measured (no clock tree) | |
+| SLVT share | 35% of cells or less | 0% (LVT and RVT only) | r05 synthesis |
+| Signal layers | M1 to M7, M8 and M9 for power | set in the flow, not routed | `scripts/check_floorplan.py` |
+| Static IR drop | 3% a rail | not measured | |
+| Idle power | 15% of sustained-load power | not measured | |
+
+Note that the cell count is about 2.6 times the specification's estimate. Nearly all of it is the decomposition
+engine (95,065 cells at one rotator), which is why `NUM_ROTATORS` is 1. Nothing was cut or padded.
+
+## Closed and open
+
+Closed:
+- Specification, interface specification and review table, with rows R1 to R13 and S1 to S4.
+- Bit-accurate model of the whole block, word-length studies and the engine schedule (`model/`).
+- RTL of every unit at full size, with all 12 macros behind wrappers and the late change's commit logic kept in one
+  block of `rtl/msp_store_port.sv`.
+- Testbench: 12 runs, all passing (`signoff run --only lock,design,bench,mutants`), mutants in CI.
+- Constraints for the `func` and `shift` modes, synthesis with clock gates, scan into nine chains, a designed
+  floorplan and grid, placement, the floorplan check and CI.
+
+Open:
+- Placed setup timing: -357 ps against the target of -47 ps at placement. The remaining paths and their fixes are
+  listed in `runs/r05_pipelined_paths.rst`.
+- Clock tree, routing, GDS, the full sign-off run in every mode, and the project's own scripts for scan shift,
+  four-state reset, idle power, skew and insertion delay.
+- The late change (ECO) patch, its sign-off configuration and RTL freeze.
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off, see `signoff help`), OpenROAD-flow-scripts in
+`$FLOW_HOME` (default `/opt/orfs/flow`) with OpenROAD and Yosys with read_slang, Verilator, and Python 3 with NumPy
+for the models and studies. Only the ASAP7 kit is used.
+
+## Use
+
+The test command is `make ci`. The targets are listed below.
+
+| Command | What it does |
+|---|---|
+| `make ci` | Sign-off lock, design, testbench and mutants; the flow through placement; early sign-off on the placed database; the floorplan check and its failing case |
+| `make synth`, `make floorplan`, `make place` | Flow stages; a stage reruns when the content of its inputs changes |
+| `make` | Every stage to GDS and the hand-off views |
+| `make signoff` | The whole sign-off run |
+| `python3 model/engine.py --check` | Engine model self-check; `python3 model/engine.py` also writes `rtl/msp_engine_microcode.sv` |
+| `python3 model/gen_cases.py` | Testbench tables in `tests/cases/` from the model |
+
+Build results go to `build/`, which is never committed.
