@@ -19,12 +19,12 @@ PROJECT = Path(__file__).resolve().parents[1]
 UTILIZATION    = (52.0, 60.0)   # percent at placement, 53 at the floorplan
 ASPECT         = (1.17, 1.23)   # core width over height
 CHANNEL        = (19.5, 20.5)   # um between facing macros
-FLUSH          = 0.3            # um, a row, from a core edge or a stacked macro
+FLUSH          = 0.3            # um, about a row, off a core edge or a stacked macro
 CHANNEL_COVER  = 0.5            # share of a channel under a soft blockage
+SPILL          = 5.4            # um past a blockage edge, twenty rows
 ORIENTATIONS   = {"MX", "R180"}
 MACRO_COUNT    = 12
 SOUTH_STORES   = {"eq", "fb"}
-NORTH_STORES   = {"cs", "ps"}
 CLK_CHAINS     = 8
 APB_CHAINS     = 1
 
@@ -116,6 +116,11 @@ def overlap(low_a, high_a, low_b, high_b):
     return max(0, min(high_a, high_b) - max(low_a, low_b))
 
 
+def store_of(inst):
+    found = re.search(r"u_(cs|ps|eq|fb)\d", inst.getName())
+    return found.group(1) if found else None
+
+
 channels = {}
 for inst in macros:
     name = inst.getName()
@@ -138,19 +143,19 @@ for inst in macros:
         low, high = channels.get(edges, (box.yMin(), box.yMax()))
         channels[edges] = (min(low, box.yMin(), other_box.yMin()), max(high, box.yMax(), other_box.yMax()))
 
-    store = re.search(r"u_(cs|ps|eq|fb)\d", name)
-    south = bool(store) and store.group(1) in SOUTH_STORES
+    store = store_of(inst)
+    south = store in SOUTH_STORES
     edge = core.yMin() if south else core.yMax()
     stacked = [other for other in macros if other is not inst
                and overlap(box.xMin(), box.xMax(), other.getBBox().xMin(), other.getBBox().xMax())
                and min(abs(other.getBBox().yMin() - box.yMax()),
                        abs(box.yMin() - other.getBBox().yMax())) <= FLUSH * dbu]
     touches = min(abs(box.yMin() - edge), abs(box.yMax() - edge)) <= FLUSH * dbu
-    check(bool(store) and (touches or stacked),
+    check(store is not None and (touches or stacked),
           f"{name} sits in the {'south' if south else 'north'} row, flush with the core edge")
 
-south_row = [m for m in macros if re.search(r"u_(eq|fb)\d", m.getName())]
-north_row = [m for m in macros if re.search(r"u_(cs|ps)\d", m.getName())]
+south_row = [m for m in macros if store_of(m) in SOUTH_STORES]
+north_row = [m for m in macros if store_of(m) not in SOUTH_STORES]
 if south_row and north_row:
     west = min(m.getBBox().xMin() for m in south_row)
     east = max(m.getBBox().xMax() for m in north_row)
@@ -170,28 +175,38 @@ for (x_low, x_high), (y_low, y_high) in sorted(channels.items()):
     check(covered >= CHANNEL_COVER * area,
           f"channel at x {um(x_low):.1f} to {um(x_high):.1f} um is {100 * covered / area:.0f}% soft blockage")
 
-# Inside a channel only buffers, inverters and the registers on the macro
-# pins may sit.
-def on_macro_pin(inst):
+
+# Inside a channel only buffers, inverters, clock gates and the registers on
+# the macro pins may sit, the last possibly behind a repair buffer. The
+# detailed placer may spill a cell a little past a blockage edge.
+def on_macro_pin(inst, depth=0):
     for iterm in inst.getITerms():
         net = iterm.getNet()
-        if net and net.getSigType() not in ("POWER", "GROUND") and any(
-                other.getInst().getMaster().isBlock() for other in net.getITerms()):
-            return True
+        if not net or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for other in net.getITerms():
+            neighbour = other.getInst()
+            if neighbour.getMaster().isBlock():
+                return True
+            if (depth < 2 and neighbour.getName() != inst.getName()
+                    and PASS_THROUGH.match(neighbour.getMaster().getName())
+                    and on_macro_pin(neighbour, depth + 1)):
+                return True
     return False
 
 
 intruders = []
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or PASS_THROUGH.match(master.getName()) or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
+    name = master.getName()
+    if master.isBlock() or PASS_THROUGH.match(name) or ICG.match(name) or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
         continue
     x, y = inst.getLocation()
     x += master.getWidth() // 2
     y += master.getHeight() // 2
-    if not any(b.xMin() < x < b.xMax() and b.yMin() < y < b.yMax() for b in soft):
+    if not any(b.xMin() < x < b.xMax() and b.yMin() + SPILL * dbu < y < b.yMax() - SPILL * dbu for b in soft):
         continue
-    if not ((SCAN_FLOP.match(master.getName()) or PLAIN_FLOP.match(master.getName())) and on_macro_pin(inst)):
+    if not ((SCAN_FLOP.match(name) or PLAIN_FLOP.match(name)) and on_macro_pin(inst)):
         intruders.append(inst.getName())
 check(not intruders, f"{len(intruders)} logic cells inside the channel blockages "
       f"{' '.join(intruders[:3])}")

@@ -54,6 +54,10 @@ Open:
 - Clock tree, routing, GDS, the full sign-off run in every mode, and the project's own scripts for scan shift,
   four-state reset, idle power, skew and insertion delay.
 - The late change (ECO) patch, its sign-off configuration and RTL freeze.
+- Four mutants survive the testbench, within the sign-off bars but still owed a better test: the selector's
+  candidate constant (`rtl/msp_engine_selector.sv:111`), the multiply-accumulate negation
+  (`rtl/msp_engine_mac.sv:271`), the context's issue-valid compare (`rtl/msp_engine_context.sv:361`) and the
+  precoder read's reset in the store port (`rtl/msp_store_port.sv:260`).
 
 ## Tools
 
