@@ -33,15 +33,15 @@ passes every run on the new RTL.
 The table compares the two placements. Both start at 53.2% utilization; r05's
 core is 269.2 x 224.4 um.
 
-=====================  ========  ========
-Figure                 r04       r05
-=====================  ========  ========
-Cells after placement            137,894
-Worst setup slack      -441 ps   -357 ps
-Total negative slack   -157.2 ns -22.1 ns
-Failing endpoints      1,928     336
-Worst hold slack                 -12.5 ps
-=====================  ========  ========
+=====================  =========  =========
+Figure                 r04        r05
+=====================  =========  =========
+Cells after placement             137,894
+Worst setup slack      -441 ps    -357 ps
+Total negative slack   -157.2 ns  -22.1 ns
+Failing endpoints      1,928      336
+Worst hold slack                  -12.5 ps
+=====================  =========  =========
 
 The remaining misses, in ps, before any timing repair:
 
