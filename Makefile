@@ -39,9 +39,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 INPUTS_synth     ?= design.json $(RTL_FILES) constraints/msp_func.sdc \
                     flow/config.mk flow/synth.mk $(wildcard flow/synth/*.tcl)
-INPUTS_floorplan ?= flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/rc.tcl \
-                    flow/scan/swap.tcl
-INPUTS_place     ?= flow/place.tcl flow/detail_place.tcl flow/scan/stitch.tcl
+INPUTS_floorplan ?= flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/supply.tcl \
+                    flow/rc.tcl flow/scan/swap.tcl
+INPUTS_place     ?= flow/place.tcl flow/supply.tcl flow/scan/stitch.tcl
 INPUTS_cts       ?= flow/cts.tcl
 INPUTS_route     ?=
 INPUTS_final     ?=
@@ -130,14 +130,17 @@ check-floorplan-case:
 	grep -q "FAIL u_store/u_cs1/u_macro pins face east" $(LOGS)/check_floorplan_case.log
 	grep -q "det_valid on the north side, not east"    $(LOGS)/check_floorplan_case.log
 
+# Metrics reports take minutes a stage and change nothing in the database,
+# so CI leaves them out.
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory place SKIP_REPORT_METRICS=1
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
 
 signoff: all
 	$(SIGNOFF)
+	$(MAKE) --no-print-directory check-floorplan
 
 model:
 

@@ -13,12 +13,11 @@ export PLATFORM        = asap7
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# synth.mk finds the sources from MSP_ROOT, which must be fixed before the
+# platform's own makefiles are read.
 MSP_ROOT       := $(PROJECT_DIR)
 SYNTH_SETTINGS ?= $(FLOW_DIR)/synth.mk
 include $(SYNTH_SETTINGS)
-
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
-    'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 
 export MSP_FUNC_SDC ?= $(PROJECT_DIR)/constraints/msp_func.sdc
 export SDC_FILE      = $(MSP_FUNC_SDC)
@@ -41,9 +40,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan and power grid
 # ----------------------------------------------------------------------------
 
-export FLOORPLAN_DEF      = $(RESULTS_DIR)/2_0_floorplan.def
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+# The Makefile runs flow/floorplan.py ahead of the floorplan step.
+export FLOORPLAN_DEF         = $(RESULTS_DIR)/2_0_floorplan.def
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/supply.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 export SCAN_SWAP_TCL   ?= $(FLOW_DIR)/scan/swap.tcl
@@ -60,10 +61,7 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
-
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supply.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -73,6 +71,11 @@ export HOLD_SLACK_MARGIN  = 15
 # the SDC has been read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+
+# Hold is repaired 15 ps past zero, because flat sign-off timing has read a
+# few picoseconds worse than the flow at the fast corner.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
 
 # ----------------------------------------------------------------------------
 # Routing

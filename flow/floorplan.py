@@ -31,9 +31,9 @@ PIN_KEEPOFF  = 4.0       # um, from a macro's edge to the nearest pin
 # ----------------------------------------------------------------------------
 
 # Columns run west to east, each with the side its pins face and its macros
-# from south to north. Facing columns get a channel between them and backs
-# abut. The south row holds what the receive path reads and the north row
-# what the engine reads and the feedback port sends.
+# from south to north. A channel opens on the pin side of every column, and
+# two backs abut. The south row holds what the receive path reads and the
+# north row what the engine reads and the feedback port sends.
 SOUTH_ROW = [
     ("east", ["eq0"]),
     ("west", ["eq1"]),
@@ -89,10 +89,9 @@ def snap(value, step):
 # Netlist
 # ----------------------------------------------------------------------------
 
-results = os.environ["RESULTS_DIR"]
 tech = Tech()
 design = Design(tech)
-design.readDb(os.path.join(results, "1_synth.odb"))
+design.readDb(os.path.join(os.environ["RESULTS_DIR"], "1_synth.odb"))
 block = design.getBlock()
 db = block.getDataBase()
 DBU = block.getDbUnitsPerMicron()
@@ -207,9 +206,6 @@ print(f"floorplan: core {width:.3f} x {height:.3f} um, "
 # Macros
 # ----------------------------------------------------------------------------
 
-channels = []
-
-
 # place_macro moves a macro onto the M4 tracks of its pins, which can push a
 # macro flush with the north edge out of the core. A shift by whole track
 # pitches keeps the pins on track.
@@ -225,6 +221,9 @@ def place_on_track(inst, x, y, orient):
         x_origin, y_origin = inst.getLocation()
         inst.setPlacementStatus("PLACED")
         inst.setLocation(x_origin, y_origin - m4_pitch * math.ceil(overshoot / m4_pitch))
+
+
+channels = []
 
 
 def place_row(row, x, y_base, flush_top):
@@ -278,6 +277,9 @@ for x_low, x_high in south_channels:
 # Pins
 # ----------------------------------------------------------------------------
 
+# West and east pins are centred on the middle band, which the receive path
+# crosses from west to east, and north and south pins on the free stretch of
+# their edge. Every group keeps clear of the macro rows.
 edges = {
     "west":  (south_top + PIN_KEEPOFF, core[3] - PIN_KEEPOFF,
               (south_top + north_bottom) / 2),
@@ -288,7 +290,6 @@ edges = {
     "south": (south_east + PIN_KEEPOFF, core[2] - PIN_KEEPOFF,
               (south_east + core[2]) / 2),
 }
-
 
 for side, names in PIN_SIDES.items():
     order = []

@@ -61,7 +61,10 @@ foreach line [split $setup_report "\n"] {
     continue
   }
   set inst [$block findInst [file dirname $endpoint]]
-  set port [driving_port [[$inst findITerm [file tail $endpoint]] getNet]]
+  set port ""
+  if { $inst ne "NULL" } {
+    set port [driving_port [[$inst findITerm [file tail $endpoint]] getNet]]
+  }
   if { $port ne "" && [lsearch -glob $bounded_ports $port] >= 0 } {
     utl::info FLW 204 "$endpoint is bounded by set_max_delay alone."
   } else {

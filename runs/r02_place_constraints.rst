@@ -28,13 +28,13 @@ repaired after placement and after the clock tree.
 
 The table gives the global placement step before and after that change.
 
-=========================  ==========  ===========
-Quantity                   Timing on   Timing off
-=========================  ==========  ===========
-Global placement (s)       2764        187
-Repair after it (s)        in the 2764 179
-Routing congestion, top 1% 0.964       not read
-=========================  ==========  ===========
+==========================  ===========  ==========
+Quantity                    Timing on    Timing off
+==========================  ===========  ==========
+Global placement (s)        2764         187
+Repair after it (s)         in the 2764  179
+Routing congestion, top 1%  0.964        not read
+==========================  ===========  ==========
 
 The second column comes from a separate session on the same floorplan, with
 two threads. Nothing after global placement ran in this run.

@@ -2,5 +2,8 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_p
 r01,floorplan (failed),,,,,,19235,53.0,r01_floorplan_edge.rst
 r02,global placement (failed),,,,,,19682,53.0,r02_place_constraints.rst
 r03,detailed placement (failed),,,,,,13150,52.9,r03_partial_blockage.rst
-r04,detailed placement,-0.441,-157.200,,,,16207,53.2,r04_channel_pockets.rst
+r04,detailed placement,-0.441,-157.200,-0.012,,,16207,53.2,r04_channel_pockets.rst
 r05,detailed placement,-0.357,-22.053,-0.013,,,16682,53.2,r05_pipelined_paths.rst
+r06,detailed placement,-0.454,-106.293,-0.013,,,16180,53.2,r06_placed.rst
+r07,checks on faulty inputs,,,,,,,,r07_checks_on_faults.rst
+r08,detailed placement (CI),,,,,,,,r08_runtime.rst
