@@ -163,7 +163,7 @@ two vectors less than 8 cycles apart.
 
 Every accepted vector gives exactly one ``det_valid`` pulse, in acceptance
 order. Counting the acceptance edge as edge 0, ``det_valid`` is registered at
-edge L and is high for the one cycle after that edge. The latency L is 21 for
+edge L and is high for the one cycle after that edge. The latency L is 22 for
 every vector, and the specification's limit is 29. The east port has no ready,
 and decisions are not delayed.
 

@@ -138,7 +138,7 @@ the equalizer word, the feedback-term word and the block's valid bit, and
 ``rx_cap_strobe`` is high in the cycle after E3. The samples are copied out of
 the input register at E3, before the next vector can load it at E8.
 
-The schedule is given below. The decision registers are loaded at edge 21
+The schedule is given below. The decision registers are loaded at edge 22
 against the limit of 29, and the spare edges are kept for wire stages that the
 floorplan may need.
 
@@ -147,24 +147,33 @@ Edges       Step
 ==========  ===================================================================
 E0          West input register, ``rx_ready`` falls for 7 cycles
 E1 to E3    Store read, sample copy at E3
-E4 to E11   Lane operand stage, product k of each lane at E4 + k
-E5 to E12   Half products
-E6 to E13   Complex product combine
-E7 to E14   Accumulate
-E11         Layers 4 and 3 to the detector, feedback terms and valid bit copied
-E12         Layer 4 sliced
-E13 to E15  Layer 3 feedback product, cancel and slice
-E15         Layers 2 and 1 to the detector
-E16 to E18  Layer 2
-E19 to E21  Layer 1, decision registers loaded at E21
+E4 to E11   Lane operand select, operand k of each lane at E4 + k
+E5 to E12   Operand sum and Booth recoding
+E6 to E13   Half products
+E7 to E14   Complex product combine
+E8 to E15   Accumulate
+E11         Feedback terms and valid bit copied
+E12         Layers 4 and 3 to the detector
+E13         Layer 4 sliced
+E14 to E16  Layer 3 feedback product, cancel and slice
+E16         Layers 2 and 1 to the detector
+E17 to E19  Layer 2
+E20 to E22  Layer 1, decision registers loaded at E22
 ==========  ===================================================================
 
 The lanes and the detector read the capture registers for the last time at E11,
 the earliest edge at which the next vector can reload them (E3 + 8). That edge
 still takes the old contents, so the store port must not change the capture
-registers or the captured valid bit before E3 + 8. One more lane stage would
-move the decisions to E22, and each further detector stage costs three edges,
-one for each layer after layer 4.
+registers or the captured valid bit before E3 + 8. The copied terms are used up
+to E19, the edge at which the next vector's copy is taken, which also still
+reads the old contents. Each further lane stage moves the decisions one edge
+later, and each further detector stage costs three edges, one for each layer
+after layer 4.
+
+The operand select has a register of its own because the 448 captured bits
+come from four channel mouths. Without it the select and the operand sum
+missed the period by 201 ps after placement (run r05), and the stage moved the
+decisions from E21 to E22.
 
 4.2 Lanes
 ---------
@@ -193,8 +202,8 @@ so vectors in flight give no ``det_valid``.
 
 Only the west input register, ``rx_ready`` and its counter, the read request,
 the detector's copy of the strobe, ``det_valid`` and ``dropped_vector`` are on
-the always-on clock. The equalizer's wake covers edges 2 to 16 of each vector
-and the detector's the strobe to edge 21, so the receive gate stops 2 cycles
+the always-on clock. The equalizer's wake covers edges 2 to 17 of each vector
+and the detector's the strobe to edge 22, so the receive gate stops 2 cycles
 after the last ``det_valid``.
 
 4.4 Word lengths
@@ -542,6 +551,15 @@ Group                         Direction              Rule
 ``wake``                      each unit to top       Any reason to run
 ============================  =====================  ================================================================
 
+The feedback port ends in a port register and a skid register on the
+always-on clock. ``pf_ready`` reaches only these two registers, and the beat
+source behind them advances while the skid register is empty, so the port's
+500 ps input budget meets no wide enable. In run r05 the ready had driven the
+beat count and an inferred clock gate directly and missed the period by 357 ps.
+A block leaves the port as the interface specification's section 7 describes,
+and the port picks no new block until the last beat of the current one has been
+taken.
+
 7.3 Base revision commit
 ------------------------
 
@@ -882,7 +900,7 @@ Figure                       Definition                                         
 ===========================  ==================================================================  =======================  ================
 ``bench_cycles_per_vector``  Cycles between the first and last accepted vector over N - 1, with  8 or fewer               8.000
                              ``rx_valid`` held high for at least 1,000 vectors on valid blocks
-``bench_latency_cycles``     Largest count of edges from acceptance to registered ``det_valid``  29 or fewer              21
+``bench_latency_cycles``     Largest count of edges from acceptance to registered ``det_valid``  29 or fewer              22
 ``bench_decomp_cycles``      (LAST_COMMIT - FIRST_READ) / COMMITTED_BLOCKS over at least         Times rotators, 8,000    3,101.2
                              4 x ``NUM_ROTATORS`` dirty blocks                                   or fewer
 ``bench_rotators``           ``NUM_ROTATORS``, read from CONFIG over APB                                                  1

@@ -122,12 +122,14 @@ module msp_equalizer (
     // Lane sequence
     // ------------------------------------------------------------------------
 
-    // phase_q[n] is high in the cycle after edge 4 + n. Slot k loads the lane
-    // operands at edge 4 + k, the last one at the edge on which the next
-    // vector may reload the capture registers.
-    logic [10:0] phase_q;
+    // phase_q[n] is high in the cycle after edge 4 + n. Slot k selects the
+    // lane operands at edge 4 + k, the last one at the edge on which the next
+    // vector may reload the capture registers, and they enter the lanes at
+    // the edge after.
+    logic [11:0] phase_q;
     logic [7:0]  operand_slot;
     logic        operand_load;
+    logic        operand_stage_q;
     logic        accumulate_next;
     logic        layer_load;
 
@@ -135,15 +137,23 @@ module msp_equalizer (
         if (rst) begin
             phase_q <= '0;
         end else begin
-            phase_q <= {phase_q[9:0], rx_cap_strobe};
+            phase_q <= {phase_q[10:0], rx_cap_strobe};
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (rst) begin
+            operand_stage_q <= 1'b0;
+        end else begin
+            operand_stage_q <= operand_load;
         end
     end
 
     assign operand_slot     = {phase_q[6:0], rx_cap_strobe};
     assign operand_load     = (|operand_slot) && rx_cap_block_valid;
-    assign accumulate_next  = phase_q[1] || phase_q[5];
-    assign layer_load       = phase_q[6] || phase_q[10];
-    assign eqd_first        = phase_q[7];
+    assign accumulate_next  = phase_q[2] || phase_q[6];
+    assign layer_load       = phase_q[7] || phase_q[11];
+    assign eqd_first        = phase_q[8];
 
     // ------------------------------------------------------------------------
     // Sample operand
@@ -152,6 +162,7 @@ module msp_equalizer (
     // Both lanes take antenna k mod 4 in slot k: c and its Booth digits,
     // d - c and c + d.
     logic [27:0]        sample;
+    logic [27:0]        sample_stage_q;
     logic [20:0]        sample_digits;
     logic [20:0]        sample_digits_q;
     logic signed [14:0] sample_difference_q;
@@ -166,16 +177,22 @@ module msp_equalizer (
         end
     end
 
+    always_ff @(posedge gclk) begin
+        if (operand_load) begin
+            sample_stage_q <= sample;
+        end
+    end
+
     msp_equalizer_booth u_sample_booth (
-        .operand (sample[13:0]),
+        .operand (sample_stage_q[13:0]),
         .digits  (sample_digits)
     );
 
     always_ff @(posedge gclk) begin
-        if (operand_load) begin
+        if (operand_stage_q) begin
             sample_digits_q     <= sample_digits;
-            sample_difference_q <= 15'($signed(sample[27:14])) - 15'($signed(sample[13:0]));
-            sample_sum_q        <= 15'($signed(sample[27:14])) + 15'($signed(sample[13:0]));
+            sample_difference_q <= 15'($signed(sample_stage_q[27:14])) - 15'($signed(sample_stage_q[13:0]));
+            sample_sum_q        <= 15'($signed(sample_stage_q[27:14])) + 15'($signed(sample_stage_q[13:0]));
         end
     end
 
@@ -190,6 +207,7 @@ module msp_equalizer (
         .gclk              (gclk),
         .operand_slot      (operand_slot),
         .operand_load      (operand_load),
+        .operand_stage     (operand_stage_q),
         .weights           (eq_cap_data),
         .sample_digits     (sample_digits_q),
         .sample_difference (sample_difference_q),
@@ -206,6 +224,7 @@ module msp_equalizer (
         .gclk              (gclk),
         .operand_slot      (operand_slot),
         .operand_load      (operand_load),
+        .operand_stage     (operand_stage_q),
         .weights           (eq_cap_data),
         .sample_digits     (sample_digits_q),
         .sample_difference (sample_difference_q),
@@ -219,6 +238,6 @@ module msp_equalizer (
     // Clock gate request
     // ------------------------------------------------------------------------
 
-    assign wake = read_q || read_delay_q || copy_q || rx_cap_strobe || (|phase_q);
+    assign wake = read_q || read_delay_q || copy_q || rx_cap_strobe || (|phase_q) || operand_stage_q;
 
 endmodule

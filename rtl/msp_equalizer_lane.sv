@@ -10,6 +10,7 @@ module msp_equalizer_lane #(
 
     input  logic [7:0]   operand_slot,
     input  logic         operand_load,
+    input  logic         operand_stage,
     input  logic [447:0] weights,
     input  logic [20:0]  sample_digits,
     input  logic [14:0]  sample_difference,
@@ -74,6 +75,16 @@ module msp_equalizer_lane #(
         end
     end
 
+    // The selected weight is registered before the sum and the Booth
+    // recoding, because the 448 captured bits come from four channel mouths.
+    logic [27:0]        weight_q;
+
+    always_ff @(posedge gclk) begin
+        if (operand_load) begin
+            weight_q <= weight;
+        end
+    end
+
     logic signed [14:0] weight_sum_q;
     logic [20:0]        weight_re_digits_q;
     logic [20:0]        weight_im_digits_q;
@@ -82,18 +93,18 @@ module msp_equalizer_lane #(
     logic [20:0]        weight_im_digits;
 
     msp_equalizer_booth u_weight_re_booth (
-        .operand (weight[13:0]),
+        .operand (weight_q[13:0]),
         .digits  (weight_re_digits)
     );
 
     msp_equalizer_booth u_weight_im_booth (
-        .operand (weight[27:14]),
+        .operand (weight_q[27:14]),
         .digits  (weight_im_digits)
     );
 
     always_ff @(posedge gclk) begin
-        if (operand_load) begin
-            weight_sum_q       <= 15'($signed(weight[13:0])) + 15'($signed(weight[27:14]));
+        if (operand_stage) begin
+            weight_sum_q       <= 15'($signed(weight_q[13:0])) + 15'($signed(weight_q[27:14]));
             weight_re_digits_q <= weight_re_digits;
             weight_im_digits_q <= weight_im_digits;
         end

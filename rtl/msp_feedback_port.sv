@@ -49,15 +49,10 @@ module msp_feedback_port (
     logic         write_seen_q;
     logic [7:0]   write_block_q;
     logic         read_taken_q;
-    logic         pf_valid_q;
-    logic [31:0]  pf_data_q;
     logic [DATA_BEATS:0] beat_q;
-    logic         beat_accepted;
-    logic         last_beat_accepted;
+    logic         send_done;
 
-    assign pending_any        = |pending_q;
-    assign beat_accepted      = pf_valid_q && pf_ready;
-    assign last_beat_accepted = beat_accepted && beat_q[DATA_BEATS];
+    assign pending_any = |pending_q;
 
     // ------------------------------------------------------------------------
     // Pending bitmap
@@ -180,7 +175,7 @@ module msp_feedback_port (
                     end
                 end
                 default: begin
-                    if (last_beat_accepted) begin
+                    if (send_done) begin
                         state_q <= SEND_IDLE;
                     end
                 end
@@ -198,18 +193,25 @@ module msp_feedback_port (
     assign pf_rd_block = pick_block_q;
 
     // ------------------------------------------------------------------------
-    // Beat output
+    // Beat source
     // ------------------------------------------------------------------------
 
     // beat_q is one-hot, bit n set when n data beats have been loaded into
-    // the output register. next_word_q holds the next data beat, selected
-    // one beat ahead so that the wide selection of pf_rd_data does not sit
-    // in front of the port register.
+    // source_q. next_word_q holds the next data beat, selected one beat ahead
+    // so that the wide selection of pf_rd_data does not sit in front of a
+    // register. The source advances on source_taken, which depends on flops
+    // alone, so pf_ready reaches only the port stage below.
+    logic        source_valid_q;
+    logic [31:0] source_q;
+    logic        source_taken;
     logic        beat_advance;
     logic [31:0] next_word;
     logic [31:0] next_word_q;
+    logic        port_valid_q;
+    logic        skid_valid_q;
 
-    assign beat_advance = beat_accepted && !beat_q[DATA_BEATS];
+    assign source_taken = source_valid_q && !skid_valid_q;
+    assign beat_advance = source_taken && !beat_q[DATA_BEATS];
 
     always_ff @(posedge gclk) begin
         if (state_q == SEND_WAIT) begin
@@ -236,28 +238,68 @@ module msp_feedback_port (
         end
     end
 
-    // pf_valid_q is also cleared from rst_next, so pf_valid is low in exactly
-    // the cycles in which rst is high with no gate behind the flop.
+    always_ff @(posedge gclk) begin
+        if (rst) begin
+            source_valid_q <= 1'b0;
+        end else if (state_q == SEND_WAIT && pf_rd_valid) begin
+            source_valid_q <= 1'b1;
+        end else if (source_taken && beat_q[DATA_BEATS]) begin
+            source_valid_q <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (state_q == SEND_WAIT && pf_rd_valid) begin
+            source_q <= {HEADER_MARK, 16'h0000, pick_block_q};
+        end else if (beat_advance) begin
+            source_q <= next_word_q;
+        end
+    end
+
+    assign send_done = !source_valid_q && !port_valid_q && !skid_valid_q;
+
+    // ------------------------------------------------------------------------
+    // Port stage
+    // ------------------------------------------------------------------------
+
+    // A port register and a skid register. The source is taken while the skid
+    // register is empty, and a beat that arrives while the port register is
+    // held waits in the skid register. Both valid flops are also cleared from
+    // rst_next, so pf_valid is low in exactly the cycles in which rst is high.
+    logic [31:0] port_data_q;
+    logic [31:0] skid_data_q;
+    logic        port_free;
+
+    assign port_free = !port_valid_q || pf_ready;
+
     always_ff @(posedge clk) begin
         if (rst || rst_next) begin
-            pf_valid_q <= 1'b0;
-        end else if (state_q == SEND_WAIT && pf_rd_valid) begin
-            pf_valid_q <= 1'b1;
-        end else if (last_beat_accepted) begin
-            pf_valid_q <= 1'b0;
+            port_valid_q <= 1'b0;
+            skid_valid_q <= 1'b0;
+        end else if (port_free) begin
+            port_valid_q <= skid_valid_q || source_taken;
+            skid_valid_q <= 1'b0;
+        end else if (source_taken) begin
+            skid_valid_q <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (state_q == SEND_WAIT && pf_rd_valid) begin
-            pf_data_q <= {HEADER_MARK, 16'h0000, pick_block_q};
-        end else if (beat_advance) begin
-            pf_data_q <= next_word_q;
+        if (port_free && skid_valid_q) begin
+            port_data_q <= skid_data_q;
+        end else if (port_free && source_taken) begin
+            port_data_q <= source_q;
         end
     end
 
-    assign pf_valid = pf_valid_q;
-    assign pf_data  = pf_data_q;
+    always_ff @(posedge clk) begin
+        if (!port_free && source_taken) begin
+            skid_data_q <= source_q;
+        end
+    end
+
+    assign pf_valid = port_valid_q;
+    assign pf_data  = port_data_q;
 
     // ------------------------------------------------------------------------
     // Wake and status

@@ -28,7 +28,7 @@ module msp_tb;
   localparam int MIXED_UNKNOWN    = -2;
   localparam int MIXED_BASE       = 1000;
   localparam int BLOCK_LIMIT      = 4000;
-  localparam int LATENCY          = 21;
+  localparam int LATENCY          = 22;
   localparam int VECTOR_GAP       = 8;
   localparam int ROUND_GAP        = 1000;
   localparam int APB_TIMEOUT      = 100;

@@ -9,7 +9,7 @@ module msp_receive_tb;
     localparam real PERIOD_NS   = 0.943;
     localparam int  MAX_BLOCKS  = 16;
     localparam int  MAX_VECTORS = 1024;
-    localparam int  LATENCY     = 21;
+    localparam int  LATENCY     = 22;
 
     // ------------------------------------------------------------------------
     // Clock, reset and receive gate

@@ -21,7 +21,7 @@ The table gives each target of the specification against the measured result.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 8 cycles a vector or fewer | 8.000 | testbench, `+test=workload` |
-| Receive latency | 29 edges or fewer | 21 | testbench, `+test=workload` |
+| Receive latency | 29 edges or fewer | 22 | testbench, `+test=workload` |
 | Decomposition, one block | 4,000 cycles or fewer | 3,099 | testbench, `bench_block_cycles` |
 | Decomposition, sustained x rotators | 8,000 or fewer | 3,101.2 x 1 | testbench, `bench_decomp_cycles` |
 | Rotators | 1 to 3 | 1 | CONFIG register, `bench_rotators` |
