@@ -4,6 +4,7 @@
 
 FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+export MSP_FLOW_DIR := $(FLOW_DIR)
 
 export DESIGN_NAME     = msp_top
 export DESIGN_NICKNAME = msp
@@ -61,7 +62,7 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supply.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -70,6 +71,7 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supply.tcl
 # Port budgets are measured from the built tree, so timing is repaired once
 # the SDC has been read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 
 # Hold is repaired 15 ps past zero, because flat sign-off timing has read a

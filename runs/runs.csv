@@ -7,3 +7,4 @@ r05,detailed placement,-0.357,-22.053,-0.013,,,16682,53.2,r05_pipelined_paths.rs
 r06,detailed placement,-0.454,-106.293,-0.013,,,16180,53.2,r06_placed.rst
 r07,checks on faulty inputs,,,,,,,,r07_checks_on_faults.rst
 r08,detailed placement (CI),,,,,,,,r08_runtime.rst
+r09,detailed placement with setup repair,0.000,0.000,0.011,,,16504,53.0,r09_place_repair.rst

@@ -7,14 +7,14 @@ cancellation to 1024-QAM. The block is one flat level, `msp` (top module `msp_to
 SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, and the plan review in `doc/design_review.rst`.
 
-![Placed block, coloured by unit](runs/r05_place.png)
+![Placed block, coloured by unit](runs/r09_place.png)
 
 ## Status
 
 The design is **not signed off**. Specification, reference model, full-size RTL, testbench, constraints and the
-flow through placement are in place. Clock tree, routing, GDS and the full sign-off run have not been built yet,
-and placed timing misses the clock. The figures below come from commit `bf32379` (RTL, model and testbench) and
-its placement run r05 (`runs/r05_pipelined_paths.rst`).
+flow through placement are in place, and placed timing meets the clock after setup repair. Clock tree, routing, GDS
+and the full sign-off run have not been built yet. The figures below come from commit `7632ccf` (RTL, model and
+testbench) and its placement run r09 (`runs/r09_place_repair.rst`).
 
 The table gives each target of the specification against the measured result.
 
@@ -25,17 +25,17 @@ The table gives each target of the specification against the measured result.
 | Decomposition, one block | 4,000 cycles or fewer | 3,099 | testbench, `bench_block_cycles` |
 | Decomposition, sustained x rotators | 8,000 or fewer | 3,101.2 x 1 | testbench, `bench_decomp_cycles` |
 | Rotators | 1 to 3 | 1 | CONFIG register, `bench_rotators` |
-| Cells | about 50,000 (estimate) | 128,465 synthesized, 137,894 placed | r05 |
-| Outline | 1.2:1 at 53% starting utilization | core 269.2 x 224.4 um, 53.2% | r05, `scripts/check_floorplan.py` |
-| Setup at SS, 943 ps | no violation at sign-off | -357 ps placed, before timing repair (TNS -22.1 ns) | r05, ideal clocks |
+| Cells | about 50,000 (estimate) | 128,409 synthesized, 130,299 placed and 7,752 taps | r09 |
+| Outline | 1.2:1 at 53% starting utilization | core 269.5 x 224.6 um, 53.0% | r09, `scripts/check_floorplan.py` |
+| Setup at SS, 943 ps | no violation at sign-off | +0.2 ps placed after setup repair (-154 ps before it) | r09, ideal clocks |
 | Hold at FF | no violation at sign-off | not measured (no clock tree) | |
-| SLVT share | 35% of cells or less | 0% (LVT and RVT only) | r05 synthesis |
+| SLVT share | 35% of cells or less | 0% (LVT and RVT only) | r09 placement |
 | Signal layers | M1 to M7, M8 and M9 for power | set in the flow, not routed | `scripts/check_floorplan.py` |
 | Static IR drop | 3% a rail | not measured | |
 | Idle power | 15% of sustained-load power | not measured | |
 
 Note that the cell count is about 2.6 times the specification's estimate. Nearly all of it is the decomposition
-engine (95,065 cells at one rotator), which is why `NUM_ROTATORS` is 1. Nothing was cut or padded.
+engine (about 95,000 cells at one rotator), which is why `NUM_ROTATORS` is 1. Nothing was cut or padded.
 
 ## Closed and open
 
@@ -47,10 +47,10 @@ Closed:
 - Testbench: 12 runs, all passing (`signoff run --only lock,design,bench,mutants`), mutants in CI.
 - Constraints for the `func` and `shift` modes, synthesis with clock gates, scan into nine chains, a designed
   floorplan and grid, placement, the floorplan check and CI.
+- Placed timing at the slow corner: +0.2 ps with ideal clocks after the setup repair at placement (r09), against
+  the target of no worse than -47 ps.
 
 Open:
-- Placed setup timing: -357 ps against the target of -47 ps at placement. The remaining paths and their fixes are
-  listed in `runs/r05_pipelined_paths.rst`.
 - Clock tree, routing, GDS, the full sign-off run in every mode, and the project's own scripts for scan shift,
   four-state reset, idle power, skew and insertion delay.
 - The late change (ECO) patch, its sign-off configuration and RTL freeze.
