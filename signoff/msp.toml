@@ -80,3 +80,67 @@ names  = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "a
           "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
           "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "CONTROL[1:0] and STATS_CLEAR[0] are the only writable fields, so write data bits 31 to 2 are never used"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "msp_engine"
+text   = ["if (rst || slot == IW'(N - 1)) begin"]
+reason = "msp_top sets NUM_ROTATORS to 1, so the slot register is one bit that equals N - 1 from reset on and the increment arm is never taken"
+
+[[coverage.exclude]]
+module = "msp_engine_selector"
+text   = ["state <= found ? REQUEST : IDLE;"]
+reason = "with one rotator the only context is free exactly when it holds no block, so every dirty block is a candidate and a search always ends with a pick. The arm to IDLE needs a dirty block that a second context holds"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Each rail is fed at bump sites on M9, 50 um apart, at three points under
+# each 16 um pad. The sites follow the outline and are written again by
+# scripts/bump_sites.py whenever it changes.
+[power]
+# Written by scripts/bump_sites.py from the M9 straps of the grid.
+sources.VDD = [
+    ["M9", 20.91, 19.16], ["M9", 20.91, 27.16], ["M9", 20.91, 35.16], ["M9", 20.91, 69.16],
+    ["M9", 20.91, 77.16], ["M9", 20.91, 85.16], ["M9", 20.91, 119.16], ["M9", 20.91, 127.16],
+    ["M9", 20.91, 135.16], ["M9", 20.91, 169.16], ["M9", 20.91, 177.16], ["M9", 20.91, 185.16],
+    ["M9", 70.91, 19.16], ["M9", 70.91, 27.16], ["M9", 70.91, 35.16], ["M9", 70.91, 69.16],
+    ["M9", 70.91, 77.16], ["M9", 70.91, 85.16], ["M9", 70.91, 119.16], ["M9", 70.91, 127.16],
+    ["M9", 70.91, 135.16], ["M9", 70.91, 169.16], ["M9", 70.91, 177.16], ["M9", 70.91, 185.16],
+    ["M9", 120.91, 19.16], ["M9", 120.91, 27.16], ["M9", 120.91, 35.16], ["M9", 120.91, 69.16],
+    ["M9", 120.91, 77.16], ["M9", 120.91, 85.16], ["M9", 120.91, 119.16], ["M9", 120.91, 127.16],
+    ["M9", 120.91, 135.16], ["M9", 120.91, 169.16], ["M9", 120.91, 177.16], ["M9", 120.91, 185.16],
+    ["M9", 170.91, 19.16], ["M9", 170.91, 27.16], ["M9", 170.91, 35.16], ["M9", 170.91, 69.16],
+    ["M9", 170.91, 77.16], ["M9", 170.91, 85.16], ["M9", 170.91, 119.16], ["M9", 170.91, 127.16],
+    ["M9", 170.91, 135.16], ["M9", 170.91, 169.16], ["M9", 170.91, 177.16], ["M9", 170.91, 185.16],
+    ["M9", 220.91, 19.16], ["M9", 220.91, 27.16], ["M9", 220.91, 35.16], ["M9", 220.91, 69.16],
+    ["M9", 220.91, 77.16], ["M9", 220.91, 85.16], ["M9", 220.91, 119.16], ["M9", 220.91, 127.16],
+    ["M9", 220.91, 135.16], ["M9", 220.91, 169.16], ["M9", 220.91, 177.16], ["M9", 220.91, 185.16],
+    ["M9", 270.91, 19.16], ["M9", 270.91, 27.16], ["M9", 270.91, 35.16], ["M9", 270.91, 69.16],
+    ["M9", 270.91, 77.16], ["M9", 270.91, 85.16], ["M9", 270.91, 119.16], ["M9", 270.91, 127.16],
+    ["M9", 270.91, 135.16], ["M9", 270.91, 169.16], ["M9", 270.91, 177.16], ["M9", 270.91, 185.16],
+]
+sources.VSS = [
+    ["M9", 8.41, 44.16], ["M9", 8.41, 52.16], ["M9", 8.41, 60.16], ["M9", 8.41, 94.16],
+    ["M9", 8.41, 102.16], ["M9", 8.41, 110.16], ["M9", 8.41, 144.16], ["M9", 8.41, 152.16],
+    ["M9", 8.41, 160.16], ["M9", 8.41, 194.16], ["M9", 8.41, 202.16], ["M9", 8.41, 210.16],
+    ["M9", 58.41, 44.16], ["M9", 58.41, 52.16], ["M9", 58.41, 60.16], ["M9", 58.41, 94.16],
+    ["M9", 58.41, 102.16], ["M9", 58.41, 110.16], ["M9", 58.41, 144.16], ["M9", 58.41, 152.16],
+    ["M9", 58.41, 160.16], ["M9", 58.41, 194.16], ["M9", 58.41, 202.16], ["M9", 58.41, 210.16],
+    ["M9", 108.41, 44.16], ["M9", 108.41, 52.16], ["M9", 108.41, 60.16], ["M9", 108.41, 94.16],
+    ["M9", 108.41, 102.16], ["M9", 108.41, 110.16], ["M9", 108.41, 144.16], ["M9", 108.41, 152.16],
+    ["M9", 108.41, 160.16], ["M9", 108.41, 194.16], ["M9", 108.41, 202.16], ["M9", 108.41, 210.16],
+    ["M9", 158.41, 44.16], ["M9", 158.41, 52.16], ["M9", 158.41, 60.16], ["M9", 158.41, 94.16],
+    ["M9", 158.41, 102.16], ["M9", 158.41, 110.16], ["M9", 158.41, 144.16], ["M9", 158.41, 152.16],
+    ["M9", 158.41, 160.16], ["M9", 158.41, 194.16], ["M9", 158.41, 202.16], ["M9", 158.41, 210.16],
+    ["M9", 208.41, 44.16], ["M9", 208.41, 52.16], ["M9", 208.41, 60.16], ["M9", 208.41, 94.16],
+    ["M9", 208.41, 102.16], ["M9", 208.41, 110.16], ["M9", 208.41, 144.16], ["M9", 208.41, 152.16],
+    ["M9", 208.41, 160.16], ["M9", 208.41, 194.16], ["M9", 208.41, 202.16], ["M9", 208.41, 210.16],
+    ["M9", 258.41, 44.16], ["M9", 258.41, 52.16], ["M9", 258.41, 60.16], ["M9", 258.41, 94.16],
+    ["M9", 258.41, 102.16], ["M9", 258.41, 110.16], ["M9", 258.41, 144.16], ["M9", 258.41, 152.16],
+    ["M9", 258.41, 160.16], ["M9", 258.41, 194.16], ["M9", 258.41, 202.16], ["M9", 258.41, 210.16],
+]

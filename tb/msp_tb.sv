@@ -21,6 +21,10 @@ module msp_tb;
   localparam int ZERO_SLOT        = 38;
   localparam int RANK_SLOT        = 39;
   localparam int SATURATING_SLOT  = 40;
+  localparam int EDGE_SLOT        = 41;
+  localparam int BOTH_SIGNS_SLOT  = 42;
+  localparam int ALL_SLOTS        = 43;
+  localparam int SPECIAL_SAMPLES  = 4;
 
   localparam int BLOCKS           = 256;
   localparam int DEPTH            = 128;
@@ -33,6 +37,17 @@ module msp_tb;
   localparam int ROUND_GAP        = 1000;
   localparam int APB_TIMEOUT      = 100;
   localparam int MAX_ERRORS       = 25;
+
+  // Collision sweeps. COMMIT_DELAY (row 3 of an estimate on an idle engine to
+  // its precoder write) and READ_DELAY (pf_ready release to the next precoder
+  // read) are measured on the RTL. The sweeps span 8 cycles around them, so a
+  // change of a few cycles still crosses the collision.
+  localparam int CHANNEL_GAPS     = 8;
+  localparam int PRECODER_STEPS   = 8;
+  localparam int COMMIT_DELAY     = 3103;
+  localparam int READ_DELAY       = 16;
+  localparam int CLEAR_OFFSETS    = 32;
+  localparam int COMMIT_OFFSETS   = 12;
 
   // pf_ready patterns
   localparam int PF_HIGH          = 0;
@@ -57,14 +72,15 @@ module msp_tb;
   localparam logic [11:0] PENDING_ADDRESS     = 12'h060;
   localparam logic [31:0] ID_VALUE            = 32'h4D53_5031;
 
-  logic [383:0] channel_table    [SLOTS];
-  logic [383:0] precoder_table   [SLOTS];
-  logic [0:0]   degenerate_table [SLOTS];
-  logic [111:0] sample_table     [SAMPLES];
+  logic [383:0] channel_table    [ALL_SLOTS];
+  logic [383:0] precoder_table   [ALL_SLOTS];
+  logic [0:0]   degenerate_table [ALL_SLOTS];
+  logic [111:0] sample_table     [SAMPLES + (ALL_SLOTS - SLOTS) * SPECIAL_SAMPLES];
   logic [151:0] detect_table     [SAMPLES * SLOTS];
   logic [15:0]  pair_table       [PAIRS];
   logic [151:0] mixed_table      [PAIRS * SAMPLES];
   logic [151:0] drop_table       [1];
+  logic [151:0] special_table    [(ALL_SLOTS - SLOTS) * SPECIAL_SAMPLES];
 
   // --------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -250,6 +266,7 @@ module msp_tb;
   longint apb_rise_edge = -100;
   int     apb_low_run = 0;
   int     committed_expected = 0;
+  int     read_crossing = 0;
   int     degenerate_expected = 0;
 
   // --------------------------------------------------------------------------
@@ -293,6 +310,10 @@ module msp_tb;
       return drop_table[0];
     if (code >= MIXED_BASE)
       return mixed_table[(code - MIXED_BASE) * SAMPLES + sample];
+
+    // Edge-case slots have decisions for their own vectors only
+    if (code >= SLOTS || sample >= SAMPLES)
+      return code >= SLOTS && sample >= SAMPLES ? special_table[sample - SAMPLES] : '1;
     return detect_table[sample * SLOTS + code];
   endfunction
 
@@ -671,6 +692,8 @@ module msp_tb;
   end
 
   function automatic int home_sample(input int slot, input int n);
+    if (slot >= SLOTS)
+      return SAMPLES + SPECIAL_SAMPLES * (slot - SLOTS) + n % SPECIAL_SAMPLES;
     return SAMPLES_PER_SLOT * slot + n % SAMPLES_PER_SLOT;
   endfunction
 
@@ -1421,6 +1444,20 @@ module msp_tb;
     int last_taken;
 
     pf_mode = PF_HIGH;
+
+    // First pick after reset. Nothing was taken yet, so the search wraps at
+    // once, and block 216 is the only dirty block. Its estimate sits on the
+    // normalization edge of the engine's first inner product.
+    blocks.push_back(216);
+    decompose_one(216, EDGE_SLOT);
+    wait_status(32'h7);
+    check_frame_final(216);
+    if (sent_count[216] != 1)
+      fail($sformatf("block 216 sent %0d times", sent_count[216]));
+    for (int n = 0; n < 8; n++)
+      queue_vector(216, home_sample(EDGE_SLOT, n));
+    wait_vectors_done();
+
     write_register(CONTROL_ADDRESS, 32'h2);
     for (int b = 0; b < 8; b++) begin
       blocks.push_back(b);
@@ -1577,6 +1614,112 @@ module msp_tb;
       fail($sformatf("%0d of 8 vectors dropped after a one-cycle reset", drops_seen));
     expect_cleared();
     expect_counters();
+
+    clear_against_read();
+    clear_against_commit();
+  endtask
+
+  // Each try starts from a core reset and moves row 3 of an estimate one cycle
+  // later against a STATS_CLEAR write, so the engine's read grant crosses the
+  // cycle in which the clear acts. An event in the cycle of a clear is counted
+  // after it, so FIRST_READ reads 0 only in the tries whose clear came after
+  // the grant, and those come first.
+  task automatic clear_against_read();
+    logic [31:0] first_read;
+    int counted;
+    int missed;
+
+    counted = 0;
+    missed = 0;
+    for (int offset = 0; offset < CLEAR_OFFSETS; offset++) begin
+      core_reset(2);
+      cycles(60);
+      fork
+        write_register(CLEAR_ADDRESS, 32'h1);
+        begin
+          @(negedge apb_pclk);
+          repeat (offset) @(negedge clk);
+          for (int row = 0; row < 4; row++)
+            north_beat(124, row, 5, row == 0);
+          north_idle();
+        end
+      join
+      read_register(FIRST_READ_ADDRESS, first_read);
+      if (first_read != 0 && counted == 0)
+        read_crossing = offset;
+      if (first_read != 0)
+        counted++;
+      else if (counted != 0)
+        fail($sformatf("FIRST_READ is 0 after a clear that acted %0d cycles before the read grant", offset));
+      else
+        missed++;
+    end
+    if (counted == 0 || missed == 0)
+      fail($sformatf("clear never crossed the read grant: %0d tries counted the read, %0d did not",
+                     counted, missed));
+
+    committed_expected = 1;
+    wait_decompositions(2);
+    wait_status(32'h7);
+    check_frame_final(124);
+  endtask
+
+  // The same against the end of a commit. The clear is started a whole number
+  // of APB cycles after row 3, and the crossing found above places the tries
+  // around the cycle in which it meets the commit. COMMITTED_BLOCKS,
+  // LAST_COMMIT and BLOCK_CYCLES_MAX must all count the commit, or all read 0.
+  task automatic clear_against_commit();
+    logic [31:0] block_cycles;
+    logic [31:0] committed;
+    logic [31:0] last_commit;
+    logic [31:0] block_max;
+    int apb_wait;
+    int first;
+    int counted;
+    int missed;
+    bit seen;
+
+    read_register(BLOCK_MAX_ADDRESS, block_cycles);
+    apb_wait = int'($ceil((real'(block_cycles) - read_crossing + 4.0) * clk_period / apb_period));
+    first = int'($floor(apb_wait * apb_period / clk_period)) + read_crossing - int'(block_cycles) - COMMIT_OFFSETS / 2;
+    if (first < 0)
+      first = 0;
+
+    counted = 0;
+    missed = 0;
+    for (int offset = first; offset < first + COMMIT_OFFSETS; offset++) begin
+      core_reset(2);
+      cycles(60);
+      @(negedge apb_pclk);
+      fork
+        begin
+          repeat (offset) @(negedge clk);
+          for (int row = 0; row < 4; row++)
+            north_beat(125, row, 6, row == 0);
+          north_idle();
+        end
+        begin
+          repeat (apb_wait - 1) @(negedge apb_pclk);
+          write_register(CLEAR_ADDRESS, 32'h1);
+        end
+      join
+      cycles(100);
+      read_register(COMMITTED_ADDRESS, committed);
+      read_register(LAST_COMMIT_ADDRESS, last_commit);
+      read_register(BLOCK_MAX_ADDRESS, block_max);
+      seen = committed != 0;
+      if (committed > 1 || (last_commit != 0) != seen || (seen ? block_max != block_cycles : block_max != 0))
+        fail($sformatf("clear near a commit: COMMITTED_BLOCKS %0d, LAST_COMMIT %0d, BLOCK_CYCLES_MAX %0d",
+                       committed, last_commit, block_max));
+      if (seen)
+        counted++;
+      else if (counted != 0)
+        fail($sformatf("commit not counted after a clear that acted before it (try %0d)", offset - first));
+      else
+        missed++;
+    end
+    if (counted == 0 || missed == 0)
+      fail($sformatf("clear never crossed the commit: %0d tries counted it, %0d did not", counted, missed));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1776,8 +1919,8 @@ module msp_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_r7_alternating();
-    int blocks [$] = '{160, 161, 162, 164};
-    int slots [$] = '{STRONG_SLOT, 22, SATURATING_SLOT, WEAK_SLOT};
+    int blocks [$] = '{160, 161, 162, 164, 165};
+    int slots [$] = '{STRONG_SLOT, 22, SATURATING_SLOT, WEAK_SLOT, BOTH_SIGNS_SLOT};
     int drops;
 
     pf_mode = PF_RANDOM;
@@ -1807,6 +1950,11 @@ module msp_tb;
       fail($sformatf("%0d vectors dropped, expected %0d", drops_seen, drops));
     if (last_rate_edge - first_rate_edge != longint'(VECTOR_GAP) * (rate_vectors - 1))
       fail($sformatf("%0d vectors took %0d cycles with rx_valid held high", rate_vectors, last_rate_edge - first_rate_edge));
+
+    // Feedback terms saturated at +32767 and -32767
+    for (int n = 0; n < 8; n++)
+      queue_vector(165, home_sample(BOTH_SIGNS_SLOT, n));
+    wait_vectors_done();
     expect_counters();
   endtask
 
@@ -1923,6 +2071,133 @@ module msp_tb;
       fail($sformatf("%0d vectors saw a mixed set in %0d updates", mixed_vectors, updates));
     expect_counters();
     check_frame_final(60);
+
+    channel_collisions();
+    precoder_collisions();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Store collisions
+  // --------------------------------------------------------------------------
+
+  task automatic clear_statistics();
+    write_register(CLEAR_ADDRESS, 32'h1);
+    committed_expected = 0;
+    degenerate_expected = 0;
+    intake_errors_expected = 0;
+    drops_seen = 0;
+  endtask
+
+  // Estimate A wakes the idle engine, and estimate B follows after a gap that
+  // moves its channel write across the engine's read request for A. The
+  // intake write wins, so exactly one gap delays the read grant by one cycle,
+  // which FIRST_READ shows against the edge that took row 3 of A.
+  task automatic channel_collisions();
+    longint delay [CHANNEL_GAPS];
+    int blocks [$];
+    longint row_edge;
+    longint shortest;
+    logic [31:0] first_read;
+    int late;
+
+    pf_mode = PF_HIGH;
+    for (int gap = 0; gap < CHANNEL_GAPS; gap++) begin
+      clear_statistics();
+      for (int row = 0; row < 4; row++)
+        north_beat(20 + 2 * gap, row, 2 + gap);
+      row_edge = edge_count;
+      if (gap > 0) begin
+        north_idle();
+        repeat (gap - 1) @(negedge clk);
+      end
+      send_estimate(21 + 2 * gap, 12 + gap);
+      committed_expected = 2;
+      wait_decompositions(3);
+      read_register(FIRST_READ_ADDRESS, first_read);
+      delay[gap] = longint'(first_read) - row_edge;
+    end
+    wait_status(32'h7);
+
+    shortest = delay[0];
+    foreach (delay[g])
+      if (delay[g] < shortest)
+        shortest = delay[g];
+    late = 0;
+    foreach (delay[g]) begin
+      if (delay[g] == shortest + 1)
+        late++;
+      else if (delay[g] != shortest)
+        fail($sformatf("engine read after gap %0d is %0d cycles later than the earliest",
+                       g, delay[g] - shortest));
+    end
+    if (late != 1)
+      fail($sformatf("%0d of %0d gaps delayed the engine read by one cycle, expected exactly one",
+                     late, CHANNEL_GAPS));
+    for (int gap = 0; gap < CHANNEL_GAPS; gap++) begin
+      blocks.push_back(20 + 2 * gap);
+      blocks.push_back(21 + 2 * gap);
+    end
+    check_frames_final(blocks);
+    expect_counters();
+  endtask
+
+  // The feedback port is held after the header of one frame while block T is
+  // pending with its first precoder. A second estimate of T is written, and
+  // the rest of the held frame is released so that the port's read of T moves
+  // across the commit of T's second precoder. A read that meets the write
+  // waits one cycle and sends the new word once, an earlier read sends the
+  // old word and then the new one.
+  task automatic precoder_collisions();
+    int twice;
+    int once;
+    int block;
+    longint row_edge;
+    longint release_edge;
+
+    pf_mode = PF_BUDGET;
+    pf_budget = 1;
+    decompose_one(89, 3);
+    cycles(50);
+    if (frame_state != 1)
+      fail($sformatf("frame of block 89 not held after its header (state %0d)", frame_state));
+
+    for (int step = 0; step < PRECODER_STEPS; step++) begin
+      block = 90 + step;
+      decompose_one(block, 4 + step);
+      for (int row = 0; row < 4; row++)
+        north_beat(block, row, 14 + step);
+      row_edge = edge_count;
+      north_idle();
+      committed_expected++;
+
+      release_edge = row_edge + COMMIT_DELAY - READ_DELAY + step - PRECODER_STEPS / 2;
+      while (edge_count < release_edge)
+        @(posedge clk);
+      pf_budget = 13 - frame_state + 1;
+      wait_decompositions(2);
+      cycles(100);
+      if (frame_state != 1 || frame_block != block)
+        fail($sformatf("frame of block %0d not held after its header (state %0d, block %0d)",
+                       block, frame_state, frame_block));
+    end
+    pf_mode = PF_HIGH;
+    wait_status(32'h2);
+
+    twice = 0;
+    once = 0;
+    for (int step = 0; step < PRECODER_STEPS; step++) begin
+      block = 90 + step;
+      check_frame_final(block);
+      if (sent_count[block] == 2)
+        twice++;
+      else if (sent_count[block] == 1)
+        once++;
+      else
+        fail($sformatf("block %0d sent %0d times", block, sent_count[block]));
+    end
+    if (twice == 0 || once == 0)
+      fail($sformatf("reads of the pending block did not cross the commit: %0d sent once, %0d twice", once, twice));
+    expect_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1942,6 +2217,12 @@ module msp_tb;
     $readmemh("tests/cases/mixed_pairs.hex", pair_table);
     $readmemh("tests/cases/mixed.hex", mixed_table);
     $readmemh("tests/cases/drop.hex", drop_table);
+    $readmemh("tests/cases/special_channel.hex", channel_table, SLOTS);
+    $readmemh("tests/cases/special_precoder.hex", precoder_table, SLOTS);
+    $readmemh("tests/cases/special_samples.hex", sample_table, SAMPLES);
+    $readmemh("tests/cases/special_detect.hex", special_table);
+    for (int s = SLOTS; s < ALL_SLOTS; s++)
+      degenerate_table[s] = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
