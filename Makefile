@@ -24,7 +24,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SIGNOFF = signoff run signoff/msp.toml -j $(NUM_CORES)
 
 .PHONY: all synth floorplan place cts route final views ci signoff model \
-        check-floorplan check-floorplan-case clean FORCE
+        check-floorplan check-floorplan-case scan-shift scan-shift-case \
+        reset-xcheck reset-xcheck-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -130,6 +131,36 @@ check-floorplan-case:
 	grep -q "FAIL u_store/u_cs1/u_macro pins face east" $(LOGS)/check_floorplan_case.log
 	grep -q "det_valid on the north side, not east"    $(LOGS)/check_floorplan_case.log
 
+# ----------------------------------------------------------------------------
+# Scan and reset simulations
+# ----------------------------------------------------------------------------
+
+SIM_WORK       ?= $(CURDIR)/build/simscripts
+SCAN_ODB       ?= $(RESULTS)/6_final.odb
+XCHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+scan-shift: $(STAMPS)/final.done
+	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --work $(SIM_WORK)/scan
+
+# The case cuts chain 3 at its hundredth flop in a copy of the netlist, so
+# that chain must fail and every other chain pass.
+scan-shift-case: $(STAMPS)/final.done
+	mkdir -p $(SIM_WORK)
+	! python3 scripts/scan_shift.py --odb $(SCAN_ODB) --work $(SIM_WORK)/scan_cut --cut 3:100 \
+	    | tee $(SIM_WORK)/scan_cut.txt
+	grep -qE '^ +3 .* FAIL ' $(SIM_WORK)/scan_cut.txt
+	test $$(grep -cE '^ +[0-9]+ .* PASS$$' $(SIM_WORK)/scan_cut.txt) -eq 8
+
+reset-xcheck: $(STAMPS)/synth.done
+	python3 scripts/reset_xcheck.py --netlist $(XCHECK_NETLIST) --work $(SIM_WORK)/xcheck
+
+# With neither reset asserted every control output must stay unknown.
+reset-xcheck-case: $(STAMPS)/synth.done
+	mkdir -p $(SIM_WORK)
+	! python3 scripts/reset_xcheck.py --netlist $(XCHECK_NETLIST) --work $(SIM_WORK)/xcheck_case --no-reset \
+	    | tee $(SIM_WORK)/xcheck_case.txt
+	grep -q 'rx_ready .*X or Z' $(SIM_WORK)/xcheck_case.txt
+
 # Metrics reports take minutes a stage and change nothing in the database,
 # so CI leaves them out.
 ci:
@@ -140,7 +171,8 @@ ci:
 
 signoff: all
 	$(SIGNOFF)
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan scan-shift scan-shift-case \
+	  reset-xcheck reset-xcheck-case
 
 model:
 

@@ -39,7 +39,7 @@ if sorted(straps) != ["VDD", "VSS"] or not all(straps.values()):
     sys.exit("bump_sites: no M9 straps on VDD and VSS")
 
 # Bumps on every second strap
-print("# Written by scripts/bump_sites.py from the final database's M9 straps.")
+print("# Written by scripts/bump_sites.py from the M9 straps of the grid.")
 for name in ("VDD", "VSS"):
     points = []
     for x0, x1, y0, y1 in straps[name][::2]:
@@ -50,5 +50,7 @@ for name in ("VDD", "VSS"):
             y += BUMP_PITCH
     if not points:
         sys.exit(f"bump_sites: no bump site on {name}")
-    rows = ", ".join(f'["M9", {x}, {y}]' for x, y in points)
-    print(f"sources.{name} = [{rows}]")
+    print(f"sources.{name} = [")
+    for start in range(0, len(points), 4):
+        print("    " + ", ".join(f'["M9", {x}, {y}]' for x, y in points[start:start + 4]) + ",")
+    print("]")
