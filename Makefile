@@ -164,7 +164,7 @@ reset-xcheck-case: $(STAMPS)/synth.done
 # Metrics reports take minutes a stage and change nothing in the database,
 # so CI leaves them out.
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory place SKIP_REPORT_METRICS=1
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case

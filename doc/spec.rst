@@ -30,6 +30,10 @@ parameter ``NUM_ROTATORS`` (1 to 3) sets the number of engine contexts. What is
 seen at the ports and registers is specified in the Sprayhead-MSP interface
 specification, which this document does not repeat.
 
+The RTL is frozen at ``NUM_ROTATORS`` = 1, with the outline of section 9.1.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and is recorded with that reason in the run records.
+
 2 Targets
 =========
 
@@ -720,8 +724,8 @@ Core at 53%        (9,600 + 15,450) / 0.53                47,300
 Outline at 1.2:1   238 x 198 um, rounded to 240 x 200 um  48,000
 =================  =====================================  ==========
 
-The rounded outline starts at 52% utilization. It is re-derived from the area
-of the first synthesis, checked at global route, and fixed at RTL freeze.
+The rounded outline starts at 52% utilization. It was re-derived from the area
+of each synthesis and is now fixed, as given below.
 
 The counts of section 3 are larger than the estimate, and the same derivation
 gives the outlines below. The cell areas include about 300 um2 of tap and end
@@ -734,10 +738,23 @@ Rotators  Source          Cells    Cell area (um2)  Core at 53% (um2)  Outline a
 2         Full synthesis  157,844  19,700           66,300             282 x 235
 ========  ==============  =======  ===============  =================  =====================
 
-At one rotator the cell area counts 14,835 um2 from synthesis, 1,089 um2 that
-the scan flops add and 309 um2 of taps and end cells. ``flow/floorplan.py``
-derives the core from these figures, and the placed design of run r05 starts at
-53.2% utilization.
+The outline is fixed at RTL freeze, from the frozen netlist of run r09 at one
+rotator. Its cell area counts 15,198 um2 from synthesis, 1,100 um2 that the scan
+flops add and 310 um2 of taps and end cells, beside 15,449 um2 of macros.
+
+=====================  ===========================================  ==================
+Item                   Derivation                                   Value
+=====================  ===========================================  ==================
+Content                15,198 + 1,100 + 310 + 15,449                32,057 um2
+Core at 53%            32,057 / 0.53                                60,485 um2
+Core at 1.2:1          sqrt(60,485 / 1.2) = 224.5 um high           269.46 x 224.64 um
+Die                    core plus 2.16 um on every side              273.78 x 228.96 um
+=====================  ===========================================  ==================
+
+The core width is a whole number of sites (4,990 x 0.054 um) and the height a
+whole number of rows (832 x 0.27 um). The core starts at 53.0% utilization, and
+``flow/floorplan.py`` holds these figures and prints the derivation beside
+them at every run.
 
 The macro rows keep their form at either size. The taller outline widens the
 middle band to about 42 um or 67 um, and the wider one widens the two logic

@@ -26,6 +26,10 @@ PIN_PITCH    = 0.48      # um, ten tracks on M4 or M5
 PIN_LENGTH   = 0.24      # um
 PIN_KEEPOFF  = 4.0       # um, from a macro's edge to the nearest pin
 
+# The outline was fixed at RTL freeze, from the frozen netlist at 53% and
+# 1.2:1 (run r09). The derivation below still runs and is printed beside it.
+FROZEN_CORE  = (269.460, 224.640)   # um, width and height
+
 # ----------------------------------------------------------------------------
 # Macro rows
 # ----------------------------------------------------------------------------
@@ -188,6 +192,9 @@ height = max(height,
              row_height + pin_span("east"))
 width = snap(width, site_width)
 height = snap(height, site_height)
+print(f"floorplan: derived core {width:.3f} x {height:.3f} um, frozen "
+      f"{FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um")
+width, height = FROZEN_CORE
 
 core = (DIE_MARGIN, DIE_MARGIN, DIE_MARGIN + width, DIE_MARGIN + height)
 die = (0, 0, width + 2 * DIE_MARGIN, height + 2 * DIE_MARGIN)

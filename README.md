@@ -44,20 +44,28 @@ Closed:
 - Bit-accurate model of the whole block, word-length studies and the engine schedule (`model/`).
 - RTL of every unit at full size, with all 12 macros behind wrappers and the late change's commit logic kept in one
   block of `rtl/msp_store_port.sv`.
-- Testbench: 12 runs, all passing (`signoff run --only lock,design,bench,mutants`), mutants in CI.
+- Testbench: 12 runs, all passing (`signoff run --only lock,design,bench,mutants,coverage`), with mutants and
+  coverage in CI. Coverage is 99.87% of lines and of branches, with two exclusions for code that only a second
+  rotator reaches (their reasons are in `signoff/msp.toml`). The mutant run caught 29 of 30 and 19 of 20.
+- RTL freeze at `NUM_ROTATORS` = 1, with the outline fixed from the frozen netlist: core 269.46 x 224.64 um, die
+  273.78 x 228.96 um, 53.0% starting utilization at 1.2:1 (derivation in the specification, section 9.1).
+- Scan shift simulation through all nine chains and four-state reset simulation (`make scan-shift`,
+  `make reset-xcheck`), each with a case that must fail.
 - Constraints for the `func` and `shift` modes, synthesis with clock gates, scan into nine chains, a designed
   floorplan and grid, placement, the floorplan check and CI.
 - Placed timing at the slow corner: +0.2 ps with ideal clocks after the setup repair at placement (r09), against
   the target of no worse than -47 ps.
 
 Open:
-- Clock tree, routing, GDS, the full sign-off run in every mode, and the project's own scripts for scan shift,
-  four-state reset, idle power, skew and insertion delay.
-- The late change (ECO) patch, its sign-off configuration and RTL freeze.
-- Four mutants survive the testbench, within the sign-off bars but still owed a better test: the selector's
-  candidate constant (`rtl/msp_engine_selector.sv:111`), the multiply-accumulate negation
-  (`rtl/msp_engine_mac.sv:271`), the context's issue-valid compare (`rtl/msp_engine_context.sv:361`) and the
-  precoder read's reset in the store port (`rtl/msp_store_port.sv:260`).
+- Clock tree, routing, GDS, the full sign-off run in every mode, and the project's own scripts for idle power,
+  skew and insertion delay.
+- The late change (ECO) patch and its sign-off configuration.
+- Two mutants survive the testbench, within the sign-off bars: the context's issue-valid compare
+  (`rtl/msp_engine_context.sv:361`), which issues the same operands up to three cycles later where the microprogram
+  leaves slack, and the precoder read register's reset in the store port (`rtl/msp_store_port.sv:260`), which is
+  reloaded before its word is used because the core reset lasts at least four cycles. No test that catches either
+  was found, and no proof was run that they change no output, so they stay listed.
+- Counter wrap of the 32-bit status counters is not tested, because it needs 2^32 events.
 
 ## Tools
 
@@ -71,10 +79,10 @@ The test command is `make ci`. The targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Sign-off lock, design, testbench and mutants; the flow through placement; early sign-off on the placed database; the floorplan check and its failing case |
+| `make ci` | Sign-off lock, design, testbench, mutants and coverage; the flow through placement; early sign-off on the placed database; the floorplan check and its failing case |
 | `make synth`, `make floorplan`, `make place` | Flow stages; a stage reruns when the content of its inputs changes |
 | `make` | Every stage to GDS and the hand-off views |
-| `make signoff` | The whole sign-off run |
+| `make signoff` | Every stage, the whole sign-off run, the floorplan check, and the scan shift and reset simulations with their failing cases |
 | `python3 model/engine.py --check` | Engine model self-check; `python3 model/engine.py` also writes `rtl/msp_engine_microcode.sv` |
 | `python3 model/gen_cases.py` | Testbench tables in `tests/cases/` from the model |
 
