@@ -25,7 +25,8 @@ SIGNOFF = signoff run signoff/msp.toml -j $(NUM_CORES)
 
 .PHONY: all synth floorplan place cts route final views ci signoff model \
         check-floorplan check-floorplan-case scan-shift scan-shift-case \
-        reset-xcheck reset-xcheck-case clean FORCE
+        reset-xcheck reset-xcheck-case measure measure-cases utilization \
+        utilization-final vt-share idle-power idle-power-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -161,6 +162,85 @@ reset-xcheck-case: $(STAMPS)/synth.done
 	    | tee $(SIM_WORK)/xcheck_case.txt
 	grep -q 'rx_ready .*X or Z' $(SIM_WORK)/xcheck_case.txt
 
+# ----------------------------------------------------------------------------
+# Measured targets
+# ----------------------------------------------------------------------------
+
+MEASURE     ?= $(CURDIR)/build/measure
+ASAP7       := $(FLOW_HOME)/platforms/asap7
+OPENROAD_PY := openroad -no_splash -exit -python
+CASE_LEFS   := --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+               --lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+               --lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               --lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               --lef $(ASAP7)/lef/fakeram_256x128.lef
+
+measure: utilization utilization-final vt-share idle-power
+
+utilization: $(STAMPS)/floorplan.done
+	$(OPENROAD_PY) scripts/utilization.py $(RESULTS)/2_floorplan.odb --utilization 52 54
+
+utilization-final: $(STAMPS)/final.done
+	$(OPENROAD_PY) scripts/utilization.py $(RESULTS)/6_final.odb
+
+vt-share: $(STAMPS)/final.done
+	$(OPENROAD_PY) scripts/vt_share.py $(RESULTS)/6_final.odb
+
+# Each case holds known faults, so the script must fail on it and name them.
+measure-cases:
+	@mkdir -p $(MEASURE)
+	! $(OPENROAD_PY) scripts/utilization.py tests/cases/measure/utilization_square.def \
+	    --utilization 52 54 $(CASE_LEFS) > $(MEASURE)/utilization_case.log 2>&1
+	grep -q "FAIL aspect 0.973" $(MEASURE)/utilization_case.log
+	grep -q "FAIL utilization 14.5%" $(MEASURE)/utilization_case.log
+	! $(OPENROAD_PY) scripts/vt_share.py tests/cases/measure/vt_heavy.def \
+	    $(CASE_LEFS) > $(MEASURE)/vt_share_case.log 2>&1
+	grep -q "FAIL SLVT 60.0% of 5 cells" $(MEASURE)/vt_share_case.log
+
+# Idle power needs a layout with its clock tree, so that the tree counts.
+# The testbench runs on its netlist, cut at the start and at the end of the
+# idle stretch and of the full-rate stretch.
+GATE         := $(MEASURE)/gate
+POWER_LAYOUT ?= $(RESULTS)/6_final.odb
+POWER_SDC    ?= $(POWER_LAYOUT:.odb=.sdc)
+TT_CELL_LIBS := $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*)
+TT_LIBS      := $(TT_CELL_LIBS) $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ASAP7)/lib/NLDM/fakeram_256x64.lib
+GATE_CUTS    := $(GATE)/idle_start.saif $(GATE)/idle_end.saif $(GATE)/workload_start.saif $(GATE)/workload_end.saif
+
+$(GATE)/msp_top.v: $(POWER_LAYOUT) tb/gate/write_netlist.tcl
+	@mkdir -p $(@D)
+	GATE_LAYOUT=$< GATE_NETLIST=$@ openroad -no_splash -exit tb/gate/write_netlist.tcl
+
+$(GATE)/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(TT_CELL_LIBS); proc; opt_clean; write_verilog -noattr $@"
+
+# The netlist model is compiled without optimization, because at -Os the
+# generated code took minutes a file, about 220 files. Built this way it
+# runs at 60 to 280 ns of simulated time a second.
+$(GATE)/msp_gate: $(GATE)/msp_top.v $(GATE)/cells.v tb/msp_tb.sv tb/gate/msp_power_dump.sv
+	verilator --binary --timing --trace-saif -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module msp_tb -Mdir $(GATE)/obj -o $@ \
+	  tb/msp_tb.sv tb/gate/msp_power_dump.sv $(GATE)/msp_top.v $(GATE)/cells.v \
+	  tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+$(GATE)/%.saif: $(GATE)/msp_gate
+	$< +test=$(word 1,$(subst _, ,$*)) +stop=$(word 2,$(subst _, ,$*)) +saif=$@ +period_ns=0.943 > $(GATE)/$*.log
+
+IDLE_POWER = PLATFORM_DIR=$(ASAP7) $(OPENROAD_PY) scripts/idle_power.py $(POWER_LAYOUT) --sdc $(POWER_SDC) \
+             $(addprefix --lib ,$(TT_LIBS)) --rc flow/rc.tcl
+
+idle-power: $(GATE_CUTS)
+	$(IDLE_POWER) --idle $(GATE)/idle_start.saif $(GATE)/idle_end.saif \
+	  --load $(GATE)/workload_start.saif $(GATE)/workload_end.saif
+
+# With the two windows swapped, the idle figure is the full-rate one, so the
+# script must fail on its limit.
+idle-power-case: $(GATE_CUTS)
+	! $(IDLE_POWER) --idle $(GATE)/workload_start.saif $(GATE)/workload_end.saif \
+	  --load $(GATE)/idle_start.saif $(GATE)/idle_end.saif > $(GATE)/idle_power_case.log 2>&1
+	grep -q "FAIL idle cell power" $(GATE)/idle_power_case.log
+
 # Metrics reports take minutes a stage and change nothing in the database,
 # so CI leaves them out.
 ci:
@@ -172,7 +252,7 @@ ci:
 signoff: all
 	$(SIGNOFF)
 	$(MAKE) --no-print-directory check-floorplan scan-shift scan-shift-case \
-	  reset-xcheck reset-xcheck-case
+	  reset-xcheck reset-xcheck-case measure measure-cases idle-power-case
 
 model:
 

@@ -95,7 +95,9 @@ and 147,000.
 
 The first full synthesis of the block at two rotators, with the flow's own
 settings, gives 157,844 cells (144,874 without buffers and ties), 19,633 flops
-and 221 clock gates, with about 19,400 um2 of cell area and 24.1% SLVT cells.
+and 221 clock gates, with about 19,400 um2 of cell area. That synthesis also
+offered SLVT cells (24.1% of them), which the flow no longer does, so the
+layouts hold LVT and RVT cells only.
 The sign-off size check allows 150,000 synthesized cells (1.5 times its setting
 of 100,000), so two rotators pass with little room.
 
@@ -942,8 +944,12 @@ pin sides, macro orientation, chains and routing layers).
 
 The project's own scripts cover what the ``signoff`` command does not measure:
 a scan shift simulation through every chain, a four-state simulation in which
-no control output is unknown after reset, utilization, SLVT share, idle power,
-skew and insertion delay.
+no control output is unknown after reset, utilization, SLVT share and idle
+power. Idle power is standard-cell power at TT over the testbench's idle stretch
+against its full-rate stretch, with activity from the testbench on the layout's
+netlist, clock tree included. Skew and insertion delay at the port registers
+are the ``signoff`` command's own figures, because its clock check measures
+them.
 
 The cell counts and floorplan sizes in this document are estimates until the
 flow's own synthesis and layout replace them. The cycle counts, the latency and

@@ -196,6 +196,7 @@ module msp_tb;
   longint reset_rise_edge = -100;
   int     reset_low_run = 0;
   int     core_resets = 0;
+  bit     core_reset_acted = 1'b0;
 
   // Sets that the vectors of each block may see, in order
   int     candidate [BLOCKS][DEPTH];
@@ -437,7 +438,7 @@ module msp_tb;
   // Monitors
   // --------------------------------------------------------------------------
 
-  function automatic void watch_core_reset();
+  function automatic void track_core_reset();
     if (!rst_n) begin
       if (reset_low_run == 0)
         reset_fall_edge = edge_count;
@@ -447,9 +448,11 @@ module msp_tb;
       reset_rise_edge = edge_count;
       after_core_reset();
     end
+    if (reset_window())
+      core_reset_acted = 1'b1;
+  endfunction
 
-    if (core_resets == 0)
-      return;
+  function automatic void watch_core_reset();
     if (reset_window()) begin
       if (rx_ready || ce_ready || pf_valid || det_valid)
         fail($sformatf("core in reset but rx_ready %b ce_ready %b pf_valid %b det_valid %b",
@@ -654,14 +657,19 @@ module msp_tb;
       fail("APB response while the APB domain is in reset");
   end
 
+  // Until the first core reset has acted the outputs come from the start
+  // state of the flops, so no monitor looks at them
   always @(posedge clk) begin
     edge_count++;
-    watch_core_reset();
-    watch_quiet();
-    watch_west();
-    watch_east();
-    watch_north();
-    watch_feedback();
+    track_core_reset();
+    if (core_reset_acted) begin
+      watch_core_reset();
+      watch_quiet();
+      watch_west();
+      watch_east();
+      watch_north();
+      watch_feedback();
+    end
   end
 
   // --------------------------------------------------------------------------
