@@ -44,8 +44,8 @@ INPUTS_synth     ?= design.json $(RTL_FILES) constraints/msp_func.sdc \
 INPUTS_floorplan ?= flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/supply.tcl \
                     flow/rc.tcl flow/scan/swap.tcl
 INPUTS_place     ?= flow/place.tcl flow/place_repair.tcl flow/supply.tcl flow/scan/stitch.tcl
-INPUTS_cts       ?= flow/cts_pre.tcl flow/cts.tcl
-INPUTS_route     ?=
+INPUTS_cts       ?= flow/cts_pre.tcl flow/cts.tcl flow/hold_cells.tcl
+INPUTS_route     ?= flow/hold_cells.tcl
 INPUTS_final     ?=
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash

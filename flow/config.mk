@@ -86,3 +86,4 @@ export HOLD_SLACK_MARGIN  = 15
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hold_cells.tcl

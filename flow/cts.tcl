@@ -147,6 +147,8 @@ read_sdc $::env(MSP_FUNC_SDC)
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
+source $::env(MSP_FLOW_DIR)/hold_cells.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

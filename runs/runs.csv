@@ -8,3 +8,5 @@ r06,detailed placement,-0.454,-106.293,-0.013,,,16180,53.2,r06_placed.rst
 r07,checks on faulty inputs,,,,,,,,r07_checks_on_faults.rst
 r08,detailed placement (CI),,,,,,,,r08_runtime.rst
 r09,detailed placement with setup repair,0.000,0.000,0.011,,,16504,53.0,r09_place_repair.rst
+r10,clock tree with setup and hold repair,0.000,0.000,-0.103,,,18918,57.1,r10_first_tree.rst
+r11,clock tree with HB hold buffers,0.000,0.000,-0.030,,,18513,,r11_hold_cells.rst
