@@ -87,3 +87,9 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hold_cells.tcl
+
+# The repair after global routing took setup from -68 to -10 ps, but its
+# hold pass then stalled at -13 ps on u_regs/read_hold_q, adding a buffer an
+# iteration with no gain (run r12). Until that is understood the repair
+# after the tree is the last one.
+export SKIP_INCREMENTAL_REPAIR = 1
