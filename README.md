@@ -11,10 +11,10 @@ SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, t
 
 ## Status
 
-The design is **not signed off**. Specification, reference model, full-size RTL, testbench, constraints and the
-flow through placement are in place, and placed timing meets the clock after setup repair. Clock tree, routing, GDS
-and the full sign-off run have not been built yet. The figures below come from commit `7632ccf` (RTL, model and
-testbench) and its placement run r09 (`runs/r09_place_repair.rst`).
+The design is **not signed off**. The RTL is frozen. Specification, reference model, full-size RTL, testbench,
+constraints and the flow through placement, clock tree and global routing are in place. Placed timing meets the
+clock after setup repair; after the tree, setup meets and hold misses by 30 ps at the fast corner. The figures below
+come from commit `7632ccf` (RTL, model and testbench) and the runs r09 to r12 on it (`runs/`).
 
 The table gives each target of the specification against the measured result.
 
@@ -28,11 +28,11 @@ The table gives each target of the specification against the measured result.
 | Cells | about 50,000 (estimate) | 128,409 synthesized, 130,299 placed and 7,752 taps | r09 |
 | Outline | 1.2:1 at 53% starting utilization | core 269.5 x 224.6 um, 53.0% | r09, `scripts/check_floorplan.py` |
 | Setup at SS, 943 ps | no violation at sign-off | +0.2 ps placed after setup repair (-154 ps before it) | r09, ideal clocks |
-| Hold at FF | no violation at sign-off | not measured (no clock tree) | |
+| Hold at FF | no violation at sign-off | -29.9 ps after the tree's repair, placement parasitics | r11 |
 | SLVT share | 35% of cells or less | 0% (LVT and RVT only) | r09 placement |
-| Signal layers | M1 to M7, M8 and M9 for power | set in the flow, not routed | `scripts/check_floorplan.py` |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 globally routed, no overflow | r12 |
 | Static IR drop | 3% a rail | not measured | |
-| Idle power | 15% of sustained-load power | not measured | |
+| Idle power | 15% of sustained-load power | 12.5% (5.23 of 41.83 mW at TT) | r10 database, `scripts/idle_power.py` |
 
 Note that the cell count is about 2.6 times the specification's estimate. Nearly all of it is the decomposition
 engine (about 95,000 cells at one rotator), which is why `NUM_ROTATORS` is 1. Nothing was cut or padded.
