@@ -11,3 +11,4 @@ r09,detailed placement with setup repair,0.000,0.000,0.011,,,16504,53.0,r09_plac
 r10,clock tree with setup and hold repair,0.000,0.000,-0.103,,,18918,57.1,r10_first_tree.rst
 r11,clock tree with HB hold buffers,0.000,0.000,-0.030,,,18513,,r11_hold_cells.rst
 r12,global route (repair stalled; rerun without it),,,,0,,18513,,r12_global_route.rst
+r13,detailed route (stopped after the first pass),,,,,30886,18513,,r13_detailed_route.rst

@@ -55,11 +55,24 @@ Closed:
   floorplan and grid, placement, the floorplan check and CI.
 - Placed timing at the slow corner: +0.2 ps with ideal clocks after the setup repair at placement (r09), against
   the target of no worse than -47 ps.
+- Clock tree with the SRAM clock pins hung 56 to 171 ps ahead of their registers, setup and hold repair after the
+  tree with the HB hold buffers (r10, r11), and global routing on M2 to M7 without overflow (r12).
+- Own measurements with their failing cases: utilization and outline, SLVT share and idle power (`make measure`,
+  `make measure-cases`, `make idle-power-case`).
 
 Open:
-- Clock tree, routing, GDS, the full sign-off run in every mode, and the project's own scripts for idle power,
-  skew and insertion delay.
+- Detailed routing, GDS and the full sign-off run in every mode. The first detailed route (r13) left 30,886
+  violations after its first pass and needed about 45 GB; the full route takes longer than a working day as the
+  design stands, so its violations must be cut first.
+- Hold at the fast corner misses by about 30 ps after the tree (r11), and the repair after global routing stalls on
+  the register file's read hold register (r12). Both come from the tree's spread between gated branches (686 to
+  926 ps at the slow corner), which also puts more than 10,000 hold buffers on the scan hops. The tree's balance is
+  the next work.
+- Skew and insertion delay at the port registers are to be taken from the sign-off command's clock check, which
+  has not run on a routed layout yet.
 - The late change (ECO) patch and its sign-off configuration.
+- The status table's sign-off rows (setup and hold with extracted parasitics, IR drop, DRC and LVS) have no
+  measured figure yet.
 - Two mutants survive the testbench, within the sign-off bars: the context's issue-valid compare
   (`rtl/msp_engine_context.sv:361`), which issues the same operands up to three cycles later where the microprogram
   leaves slack, and the precoder read register's reset in the store port (`rtl/msp_store_port.sv:260`), which is
@@ -82,7 +95,7 @@ The test command is `make ci`. The targets are listed below.
 | `make ci` | Sign-off lock, design, testbench, mutants and coverage; the flow through placement; early sign-off on the placed database; the floorplan check and its failing case |
 | `make synth`, `make floorplan`, `make place` | Flow stages; a stage reruns when the content of its inputs changes |
 | `make` | Every stage to GDS and the hand-off views |
-| `make signoff` | Every stage, the whole sign-off run, the floorplan check, and the scan shift and reset simulations with their failing cases |
+| `make signoff` | Every stage, the whole sign-off run, the floorplan check, the scan shift and reset simulations and the own measurements, each with its failing case |
 | `python3 model/engine.py --check` | Engine model self-check; `python3 model/engine.py` also writes `rtl/msp_engine_microcode.sv` |
 | `python3 model/gen_cases.py` | Testbench tables in `tests/cases/` from the model |
 
