@@ -26,7 +26,7 @@ SIGNOFF = signoff run signoff/msp.toml -j $(NUM_CORES)
 .PHONY: all synth floorplan place cts route final views ci signoff model \
         check-floorplan check-floorplan-case scan-shift scan-shift-case \
         reset-xcheck reset-xcheck-case measure measure-cases utilization \
-        utilization-final vt-share idle-power idle-power-case clean FORCE
+        utilization-final vt-share idle-power idle-power-case pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -241,6 +241,22 @@ idle-power-case: $(GATE_CUTS)
 	  --load $(GATE)/idle_start.saif $(GATE)/idle_end.saif > $(GATE)/idle_power_case.log 2>&1
 	grep -q "FAIL idle cell power" $(GATE)/idle_power_case.log
 
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+# The routing layers M2 to M7 and the die outline, of the whole block and of
+# the south row's equalizer and feedback-term channels (runs/r14_*.png).
+PICTURES     ?= $(CURDIR)/build/pictures
+ROUTE_LAYERS := 20/0,30/0,40/0,50/0,60/0,70/0,235/5
+PLOT_LAYOUT   = klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd lyp=$(ASAP7)/KLayout/asap7.lyp \
+                -rd layers=$(ROUTE_LAYERS)
+
+pictures: $(STAMPS)/final.done
+	@mkdir -p $(PICTURES)
+	$(PLOT_LAYOUT) -rd png=$(PICTURES)/layout.png -r scripts/plot_layout.py
+	$(PLOT_LAYOUT) -rd png=$(PICTURES)/south.png -rd box=50,0,150,95 -r scripts/plot_layout.py
+
 # Metrics reports take minutes a stage and change nothing in the database,
 # so CI leaves them out.
 ci:
@@ -252,7 +268,7 @@ ci:
 signoff: all
 	$(SIGNOFF)
 	$(MAKE) --no-print-directory check-floorplan scan-shift scan-shift-case \
-	  reset-xcheck reset-xcheck-case measure measure-cases idle-power-case
+	  reset-xcheck reset-xcheck-case measure measure-cases idle-power-case pictures
 
 model:
 
