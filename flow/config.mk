@@ -93,3 +93,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hold_cells.tcl
 # iteration with no gain (run r12). Until that is understood the repair
 # after the tree is the last one.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The detailed router left one violation from its eighth pass on and ran 20
+# passes in 2.5 hours on 12 threads (run r14), so it stops there.
+export DETAILED_ROUTE_END_ITERATION = 20
