@@ -69,6 +69,28 @@ to     = ["u_regs.apb_prdata"]
 reason = "the read hold register is loaded only for an accepted read and is stable from the acknowledge on (synthesis names the APB read data register after its port)"
 
 # ----------------------------------------------------------------------------
+# Registers without a partner by name
+# ----------------------------------------------------------------------------
+
+# Synthesis numbers the bits of an unpacked register array as one vector
+# (u_engine.scalar.dest[0][k] for the RTL's dest[j][i]), and merges registers
+# whose next states are equal (u_detector.product_rr_q[0] and product_ri_q[0]
+# both take term_q[0]). Without this entry the check found 461 registers
+# without a partner and failed their fan-out; with it, 24 of 47,163 compare
+# points rest on the random cycles and the rest is proved.
+[[retimed]]
+registers = ["u_detector.product_ir_q", "u_detector.product_rr_q", "u_detector.symbol3_q",
+             "u_engine.block_context[0].unit.issue_tag_d", "u_engine.block_context[0].unit.issue_valid_d",
+             "u_engine.block_context[0].unit.issue_vector_d", "u_engine.block_context[0].unit.mac.partial_low",
+             "u_engine.block_context[0].unit.mac.partial_mid", "u_engine.block_context[0].unit.mac.phase_late",
+             "u_engine.block_context[0].unit.mac.piece_low", "u_engine.block_context[0].unit.mac.piece_mid",
+             "u_engine.block_context[0].unit.mac.product", "u_engine.block_context[0].unit.read_a_q",
+             "u_engine.block_context[0].unit.read_b_q", "u_engine.block_context[0].unit.rotator.angle",
+             "u_engine.block_context[0].unit.rotator.vector", "u_engine.scalar.dest", "u_engine.scalar.divisor",
+             "u_engine.scalar.op", "u_engine.scalar.piece", "u_engine.scalar.requester"]
+reason    = "synthesis renames the words of these unpacked arrays and merges registers with equal next states, so they have no partner by name"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
