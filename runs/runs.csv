@@ -12,3 +12,4 @@ r10,clock tree with setup and hold repair,0.000,0.000,-0.103,,,18918,57.1,r10_fi
 r11,clock tree with HB hold buffers,0.000,0.000,-0.030,,,18513,,r11_hold_cells.rst
 r12,global route (repair stalled; rerun without it),,,,0,,18513,,r12_global_route.rst
 r13,detailed route (stopped after the first pass),,,,,30886,18513,,r13_detailed_route.rst
+r14,routed GDS and the whole sign-off run,-0.062,-2.501,-0.038,0,1,18739,56.5,r14_routed.rst

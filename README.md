@@ -7,14 +7,17 @@ cancellation to 1024-QAM. The block is one flat level, `msp` (top module `msp_to
 SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, and the plan review in `doc/design_review.rst`.
 
-![Placed block, coloured by unit](runs/r09_place.png)
+![Routed block, M2 to M7 (run r14)](runs/r14_layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen. Specification, reference model, full-size RTL, testbench,
-constraints and the flow through placement, clock tree and global routing are in place. Placed timing meets the
-clock after setup repair; after the tree, setup meets and hold misses by 30 ps at the fast corner. The figures below
-come from commit `7632ccf` (RTL, model and testbench) and the runs r09 to r12 on it (`runs/`).
+The design is **not signed off**. The RTL is frozen, and the first full-size layout is routed to GDS and judged by
+the whole sign-off run, whose verdict is **SIGNOFF OPEN**: every miss is on the pending list (`signoff/pending`).
+Function, logic (with the RTL proof), LVS, grid, power, corners, parasitics, constraints and exceptions pass;
+setup at SS, hold at every corner, the port-register skew, clock and scan-enable slew, two DRC rules, one router
+violation and the static drop miss. The figures below come from commit `7632ccf` (RTL, model and testbench) and
+the runs r09 to r14 on it (`runs/`). The routed figures are those of r14: the layout that the flow of commit
+`4b62832` builds, judged whole by the sign-off configuration of commit `31018e6`.
 
 The table gives each target of the specification against the measured result.
 
@@ -25,14 +28,20 @@ The table gives each target of the specification against the measured result.
 | Decomposition, one block | 4,000 cycles or fewer | 3,099 | testbench, `bench_block_cycles` |
 | Decomposition, sustained x rotators | 8,000 or fewer | 3,101.2 x 1 | testbench, `bench_decomp_cycles` |
 | Rotators | 1 to 3 | 1 | CONFIG register, `bench_rotators` |
-| Cells | about 50,000 (estimate) | 128,409 synthesized, 130,299 placed and 7,752 taps | r09 |
-| Outline | 1.2:1 at 53% starting utilization | core 269.5 x 224.6 um, 53.0% | r09, `scripts/check_floorplan.py` |
-| Setup at SS, 943 ps | no violation at sign-off | +0.2 ps placed after setup repair (-154 ps before it) | r09, ideal clocks |
-| Hold at FF | no violation at sign-off | -29.9 ps after the tree's repair, placement parasitics | r11 |
-| SLVT share | 35% of cells or less | 0% (LVT and RVT only) | r09 placement |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 globally routed, no overflow | r12 |
-| Static IR drop | 3% a rail | not measured | |
-| Idle power | 15% of sustained-load power | 12.5% (5.23 of 41.83 mW at TT) | r10 database, `scripts/idle_power.py` |
+| Cells | about 50,000 (estimate) | 128,397 synthesized; 143,365 routed, with 7,752 taps and 195,242 fill cells besides | r14 sign-off `size`, `make utilization-final` |
+| Outline | 1.2:1 at 53% starting utilization | core 269.5 x 224.6 um: 53.0% placed, 56.5% routed | r09, r14, `scripts/utilization.py` |
+| Setup at SS, 943 ps | no violation at sign-off | **-62.0 ps** (199 endpoints) in `func`; +7.2 ps in `shift` | r14 sign-off `slack` |
+| Setup at TT and FF | no violation | +175.4 and +242.5 ps in `func` | r14 sign-off `slack` |
+| Hold | no violation at sign-off | **-30.1 / -31.4 / -37.6 ps** at SS / TT / FF, the same in both modes | r14 sign-off `slack` |
+| Port-register skew | within 5% of the period (47 ps) of the mean | **151.8 / 118.6 / 99.9 ps** at SS / TT / FF | r14 sign-off `clocks` |
+| Clock-pin slew at TT | 60 ps | **86.5 ps** on 23 pins | r14 sign-off `clocks` |
+| SLVT share | 35% of cells or less | 0% (LVT 31.6%, RVT 68.4%) | r14, `make vt-share` |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7, one router violation left (M4 spacing at a macro pin) | r14 |
+| DRC | clean | **78 markers** in two rules (M6.W.2, V7.M7.EN.1), in the 129 windows drawn | r14 sign-off `drc` |
+| LVS | every pin on its net | passes (metal traced to the cells' pins; the kit has no LVS deck) | r14 sign-off `lvs` |
+| Static IR drop | 3% a rail | **VSS 6.18%, VDD 4.72%** at the 72 bump sites of each rail | r14 sign-off `ir` |
+| Power at TT, workload | (no limit) | 95.44 mW, of which 59.83 mW the SRAMs' typical views | r14 sign-off `power` |
+| Idle power | 15% of sustained-load power | 12.6% (5.23 of 41.54 mW at TT, cells with the tree) | r14 layout, `make idle-power` |
 
 Note that the cell count is about 2.6 times the specification's estimate. Nearly all of it is the decomposition
 engine (about 95,000 cells at one rotator), which is why `NUM_ROTATORS` is 1. Nothing was cut or padded.
@@ -44,35 +53,39 @@ Closed:
 - Bit-accurate model of the whole block, word-length studies and the engine schedule (`model/`).
 - RTL of every unit at full size, with all 12 macros behind wrappers and the late change's commit logic kept in one
   block of `rtl/msp_store_port.sv`.
-- Testbench: 12 runs, all passing (`signoff run --only lock,design,bench,mutants,coverage`), with mutants and
-  coverage in CI. Coverage is 99.87% of lines and of branches, with two exclusions for code that only a second
-  rotator reaches (their reasons are in `signoff/msp.toml`). The mutant run caught 29 of 30 and 19 of 20.
+- Testbench: 16 items of the bench check pass, with mutants and coverage in CI. Coverage is 99.87% of lines and of
+  branches, with two exclusions for code that only a second rotator reaches (their reasons are in
+  `signoff/msp.toml`). The mutant run caught 29 of 30 and 19 of 20. The bench also passes on the synthesized and on
+  the routed netlist (`gatesim`, r14).
 - RTL freeze at `NUM_ROTATORS` = 1, with the outline fixed from the frozen netlist: core 269.46 x 224.64 um, die
   273.78 x 228.96 um, 53.0% starting utilization at 1.2:1 (derivation in the specification, section 9.1).
-- Scan shift simulation through all nine chains and four-state reset simulation (`make scan-shift`,
-  `make reset-xcheck`), each with a case that must fail.
-- Constraints for the `func` and `shift` modes, synthesis with clock gates, scan into nine chains, a designed
-  floorplan and grid, placement, the floorplan check and CI.
-- Placed timing at the slow corner: +0.2 ps with ideal clocks after the setup repair at placement (r09), against
-  the target of no worse than -47 ps.
-- Clock tree with the SRAM clock pins hung 56 to 171 ps ahead of their registers, setup and hold repair after the
-  tree with the HB hold buffers (r10, r11), and global routing on M2 to M7 without overflow (r12).
-- Own measurements with their failing cases: utilization and outline, SLVT share and idle power (`make measure`,
-  `make measure-cases`, `make idle-power-case`).
+- The first full pass: scan in nine chains, the clock tree with the SRAM clock pins hung ahead of their registers,
+  repair after the tree, global and detailed routing on M2 to M7 (one violation left after 20 passes), fill and GDS
+  (r10 to r14), pictures of the routed block and of the south channels (`runs/r14_layout.png`,
+  `runs/r14_south.png`).
+- The whole sign-off run in the `func` and `shift` modes at SS, TT and FF (r14), with each miss in
+  `signoff/pending`. The final netlist is proved equal to the synthesized one (`equiv`) and to the RTL (`rtl`, once
+  the registers that synthesis renames or merges are listed under `[[retimed]]`; 24 of 47,163 compare points rest on
+  random cycles).
+- The project's own checks on the routed layout, each with a case that must fail: scan shift through all nine
+  chains (`make scan-shift`, `make scan-shift-case`), four-state reset (`make reset-xcheck`), utilization and
+  outline, SLVT share and idle power (`make measure`, `make measure-cases`, `make idle-power-case`). Skew and
+  insertion delay at the port registers are left to the sign-off command's clock check.
 
-Open:
-- Detailed routing, GDS and the full sign-off run in every mode. The first detailed route (r13) left 30,886
-  violations after its first pass and needed about 45 GB; the full route takes longer than a working day as the
-  design stands, so its violations must be cut first.
-- Hold at the fast corner misses by about 30 ps after the tree (r11), and the repair after global routing stalls on
-  the register file's read hold register (r12). Both come from the tree's spread between gated branches (686 to
-  926 ps at the slow corner), which also puts more than 10,000 hold buffers on the scan hops. The tree's balance is
-  the next work.
-- Skew and insertion delay at the port registers are to be taken from the sign-off command's clock check, which
-  has not run on a routed layout yet.
+Open (each with its row in `signoff/pending`):
+- Setup at SS misses by 62 ps on 199 endpoints, because no repair has run since the tree: the repair after global
+  routing stalled (r12), and a repair on the routed database (`flow/eco.tcl`, not yet part of the flow) stalled on
+  hold the same way in its trial (r14).
+- Hold misses by 30 to 38 ps at every corner in both modes, and 140 of the 436 port registers lie up to 152 ps from
+  the mean arrival. Both come from the tree: the register file's branch runs through 16 delay buffers, the unit
+  branches spread by about 180 ps, and the port registers are not kept on a leaf near the mean. The tree's
+  structure is the next work, before any further repair.
+- The scan enable tree breaks the slew limit (0.50 ns against 0.32 at SS), because the flow's SDC holds scan_en
+  constant and no repair sees it; and 23 clock pins are over 60 ps at TT.
+- DRC: M6 wider than 640 nm at the grid's M5-to-M8 via stacks (76 markers) and two V7 enclosures, in the windows
+  that the deck drew. One M4 spacing violation is left from the router at the pin edge of `u_eq3`.
+- Static drop: VSS 6.18% and VDD 4.72% against 3%, worst at the south edge below the first row of VSS bumps.
 - The late change (ECO) patch and its sign-off configuration.
-- The status table's sign-off rows (setup and hold with extracted parasitics, IR drop, DRC and LVS) have no
-  measured figure yet.
 - Two mutants survive the testbench, within the sign-off bars: the context's issue-valid compare
   (`rtl/msp_engine_context.sv:361`), which issues the same operands up to three cycles later where the microprogram
   leaves slack, and the precoder read register's reset in the store port (`rtl/msp_store_port.sv:260`), which is
@@ -95,7 +108,8 @@ The test command is `make ci`. The targets are listed below.
 | `make ci` | Sign-off lock, design, testbench, mutants and coverage; the flow through placement; early sign-off on the placed database; the floorplan check and its failing case |
 | `make synth`, `make floorplan`, `make place` | Flow stages; a stage reruns when the content of its inputs changes |
 | `make` | Every stage to GDS and the hand-off views |
-| `make signoff` | Every stage, the whole sign-off run, the floorplan check, the scan shift and reset simulations and the own measurements, each with its failing case |
+| `make signoff` | Every stage, the whole sign-off run, the floorplan check, the scan shift and reset simulations and the own measurements, each with its failing case, and the layout pictures |
+| `make pictures` | Pictures of the routed layout (M2 to M7), whole and the south channels, in `build/pictures/` |
 | `python3 model/engine.py --check` | Engine model self-check; `python3 model/engine.py` also writes `rtl/msp_engine_microcode.sv` |
 | `python3 model/gen_cases.py` | Testbench tables in `tests/cases/` from the model |
 
