@@ -81,6 +81,8 @@ R12   With the feedback-term word written 19 to 51 cycles after   Low       Both
 R13   The 1,528 macro inputs need 50 ps of hold at every corner.  Medium    The macro clock pins are clocked about 60 ps ahead    Runs r10 and r11: SRAM clocks 56 to
       At about five buffers an input that is about 7,600 hold               of the registers around them.                         171 ps ahead, 10,488 hold buffers, fast-
       buffers in the channel mouths.                                                                                              corner hold -29.9 ps after the tree
+                                                                                                                                  and -37.6 ps on the routed layout
+                                                                                                                                  (r14 sign-off; worst path a scan hop)
 
 S1    Pending was cleared when the last beat of a block was       Medium    Pending is cleared when the precoder store grants     ``+test=r11_backpressure``
       taken. A precoder written after the read but before the               the feedback port's read, so a newer precoder
