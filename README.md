@@ -67,10 +67,11 @@ Closed:
   `signoff/pending`. The final netlist is proved equal to the synthesized one (`equiv`) and to the RTL (`rtl`, once
   the registers that synthesis renames or merges are listed under `[[retimed]]`; 24 of 47,163 compare points rest on
   random cycles).
-- The project's own checks on the routed layout, each with a case that must fail: scan shift through all nine
-  chains (`make scan-shift`, `make scan-shift-case`), four-state reset (`make reset-xcheck`), utilization and
-  outline, SLVT share and idle power (`make measure`, `make measure-cases`, `make idle-power-case`). Skew and
-  insertion delay at the port registers are left to the sign-off command's clock check.
+- The project's own checks, each with a case that must fail: on the routed layout, scan shift through all nine
+  chains (`make scan-shift`, `make scan-shift-case`), utilization and outline, SLVT share and idle power
+  (`make measure`, `make measure-cases`, `make idle-power-case`); on the synthesized netlist, four-state reset
+  (`make reset-xcheck`, `make reset-xcheck-case`). Skew and insertion delay at the port registers are left to the
+  sign-off command's clock check.
 
 Open (each with its row in `signoff/pending`):
 - Setup at SS misses by 62 ps on 199 endpoints, because no repair has run since the tree: the repair after global
