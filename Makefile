@@ -447,6 +447,7 @@ ci:
 ci-sources:
 	signoff run signoff/msp.toml -j $(CI_SOURCE_CORES) --out $(CI_OUT)/ci_sources \
 	  --only lock,design,bench,mutants,coverage
+	$(MAKE) --no-print-directory engine-issue engine-issue-case
 
 ci-flow:
 	$(MAKE) --no-print-directory place NUM_CORES=$(CI_FLOW_CORES) SKIP_REPORT_METRICS=1

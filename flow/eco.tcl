@@ -8,9 +8,10 @@
 # are repaired at both corners, and only the nets whose pins changed or moved
 # are routed again.
 #
-# NOT YET PART OF THE FLOW: flow/config.mk does not source it. The repair has
-# run on a copy of the r14 routed database (run r15); the routing of changed
-# nets has not run.
+# flow/route_eco.tcl sources it as the detailed route's POST hook, inside a
+# procedure of the flow's: the settings that the procedures below read are
+# therefore declared global. The repair ran on a copy of the r14 routed
+# database (runs r15, r17), outside the hook.
 #
 # Set MSP_ECO = 0 to leave the routed database as the router wrote it.
 
@@ -20,6 +21,8 @@ if { [info exists ::env(MSP_ECO)] && !$::env(MSP_ECO) } {
 }
 
 source $::env(MSP_FLOW_DIR)/hold_cells.tcl
+
+global eco_hold_margin eco_setup_margin eco_delay_cell eco_patch_rounds eco_patch_setup
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -228,12 +231,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 eco_report "Legalized, old parasitics on unchanged nets"
-global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
+# Each net whose pins changed or moved loses its wires before the global
+# router ends its incremental round, so that it gets new guides.
 set rerouted 0
 dict for {name pins} [eco_net_signatures $block] {
   if { [dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins } {
@@ -247,8 +251,42 @@ dict for {name pins} [eco_net_signatures $block] {
   incr rerouted
 }
 utl::info FLW 503 "Routed-database repair: $rerouted nets to route again."
+global_route -end_incremental
 
-detailed_route {*}$::all_args
+if { [info exists ::all_args] } {
+  set route_args $::all_args
+} else {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+}
+
+# The router can stop on a pin without an access point on a net that the
+# repair did not touch (DRT-1231). That net's wires are destroyed as well and
+# the route is run again. The Tcl error carries only the message's number,
+# so the pin is read from the router's log.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt > 3 || ![regexp {\[ERROR DRT-\d+\] No access point for (\S+)/([^/ ]+) \(} $route_log -> cell pin] } {
+    error $message
+  }
+  set inst [$block findInst $cell]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+  }
+  set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm $pin] }]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "no net on $cell/$pin, named by the router"
+  }
+  set net [$iterm getNet]
+  utl::warn FLW 505 "No access point on $cell/$pin, routing [$net getName] again."
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 eco_extract $spef
 eco_read_spef $spef

@@ -5,8 +5,9 @@
 include = "signoff/msp.limits.toml"
 design  = "build/eco/design.json"
 
-# The late change's netlist and layout. No stage of the flow writes them yet,
-# so every check that reads them fails until the ECO script is in place.
+# The late change's netlist and layout, written by make eco (eco-synth for
+# the netlist, eco-layout for the database and GDS, from the base revision's
+# routed database). Every check that reads them fails until that has run.
 [files]
 synth = "build/eco/results/1_2_yosys.v"
 odb   = "build/eco/results/6_final.odb"
