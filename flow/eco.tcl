@@ -189,6 +189,11 @@ set cells_before [eco_cell_signatures $block]
 
 global_route -start_incremental
 
+# Port registers that the routed wires put outside their window are hung on a
+# nearer clock net first, so that the repairs below see their new arrival.
+source $::env(MSP_FLOW_DIR)/route_ports.tcl
+route_ports
+
 # The SDC holds scan_en by case analysis, so no repair has seen the slew of
 # its buffer tree (flow/scan/stitch.tcl). It is repaired here with the case
 # lifted.
@@ -291,3 +296,4 @@ for {set attempt 1} {1} {incr attempt} {
 eco_extract $spef
 eco_read_spef $spef
 eco_report "Routed, after repair"
+route_ports 0
