@@ -89,8 +89,13 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
+# The repair on the routed database (flow/route_eco.tcl) runs between the
+# router and the fill step, in a session of its own.
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done

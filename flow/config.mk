@@ -100,5 +100,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # The last violations are repaired on the routed wires, with timing set up
-# as sign-off sets it, and the changed nets are routed again (run r17).
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+# as sign-off sets it, and the changed nets are routed again (runs r17, r21).
+# That is a stage of its own (flow/route_eco.tcl, run by make route), since a
+# second detailed route in the router's own session crashed (r21).

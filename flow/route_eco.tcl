@@ -1,8 +1,38 @@
 # ============================================================================
-# route_eco.tcl        Routed database kept, then repaired
+# route_eco.tcl        Repair on the routed database, a stage of its own
 # ============================================================================
 
-# The router's result is written before the repair, so that a failed repair
-# can be run again without routing again.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+# Run by make route after the detailed router, in a session of its own, from
+# the router's result (5_2_route_drt.odb). Run r21 ran the repair as the
+# router's POST hook, in the router's session; the second detailed_route
+# there, for the changed nets, stopped with signal 11 in the router's pin
+# access (FlexGCWorker::initDesign), so the repair now starts from a fresh
+# session, as an ECO round on a routed block does. It writes 5_2_route.odb
+# for the fill step.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# The router's arguments, as the flow's detailed route step builds them
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append additional_args " -verbose 1"
+set ::all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt] \
+  $additional_args {-drc_report_iter_step 5}]
+
 source $::env(MSP_FLOW_DIR)/eco.tcl
+
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if { ![design_is_routed] } {
+  error "Design has unrouted nets."
+}
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
