@@ -89,12 +89,21 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# The repair on the routed database (flow/route_eco.tcl) runs between the
-# router and the fill step, in a session of its own.
+# The repair on the routed database (flow/route_eco.tcl) would run between
+# the router and the fill step, in a session of its own. It is off
+# (MSP_ROUTE_ECO = 0) since run r21: in the router's own session the second
+# detailed route crashed in pin access, and in a fresh session the router
+# took every net as new and routed it over its old wires (1.7 million
+# violations a third of the way through its first pass). The router's result
+# goes to the fill step as it is.
+MSP_ROUTE_ECO ?= 0
+
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	if [ "$(MSP_ROUTE_ECO)" = 1 ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco; \
+	fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
