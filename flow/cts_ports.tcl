@@ -100,7 +100,11 @@ proc domain_nets { root } {
         set points {}
         set sinks {}
         foreach iterm [$net getITerms] {
-          lappend points [port_location $iterm]
+          set point_time [expr { [$iterm isInputSignal] ? [port_arrival $iterm] : $time }]
+          if { $point_time eq "" } {
+            set point_time $time
+          }
+          lappend points [list {*}[port_location $iterm] $point_time]
           set master [[$iterm getInst] getMaster]
           if { [$iterm isInputSignal] && [$master isSequential] && ![is_clock_gate [$iterm getInst]] } {
             lappend sinks [port_arrival $iterm]
@@ -394,27 +398,30 @@ for { set pass 1 } { $pass <= $port_passes } { incr pass } {
       if { [dict exists $feeds [$net getName]] } {
         continue
       }
+      # The arrival is read at the net's pin nearest the group: a net that a
+      # repeater carries across the die arrives at its far end some 70 ps
+      # after its driver (r21), where the driver's own arrival or the mean of
+      # its registers misled the move.
       set distance 1e9
+      set near_time $time
       foreach point $points {
         lassign $point px py
         foreach net_point $net_points {
-          lassign $net_point nx ny
-          set distance [expr { min($distance, (abs($px - $nx) + abs($py - $ny)) / double($dbu)) }]
+          lassign $net_point nx ny nt
+          set d [expr { (abs($px - $nx) + abs($py - $ny)) / double($dbu) }]
+          if { $d < $distance } {
+            set distance $d
+            set near_time $nt
+          }
         }
       }
+      if { $distance > $port_span } {
+        continue
+      }
       if { $kind eq "gate" } {
-        if { $distance > $port_span } {
-          continue
-        }
-        set predicted [expr { $time + $port_wire * $distance + $below }]
+        set predicted [expr { $near_time + $port_wire * $distance + $below }]
       } else {
-        if { $distance > $port_span } {
-          continue
-        }
-        if { $sink_time eq "" } {
-          set sink_time $time
-        }
-        set predicted [expr { $sink_time + $port_wire * $distance }]
+        set predicted [expr { $near_time + $port_wire * $distance }]
       }
       set predicted_error [expr { abs($predicted - $mean) + $port_wire * $distance }]
       if { $predicted_error < $best_error } {
