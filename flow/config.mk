@@ -89,10 +89,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hold_cells.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_ports.tcl
 
-# The repair after global routing took setup from -68 to -10 ps, but its
-# hold pass then stalled at -13 ps on u_regs/read_hold_q, adding a buffer an
-# iteration with no gain (run r12). Until that is understood the repair
-# after the tree is the last one.
+# The flow's own repair after global routing stays off: its hold pass
+# stalled at -13 ps on u_regs/read_hold_q, adding a buffer an iteration with
+# no gain, with timing not set up as sign-off's (run r12). The repair after
+# global routing is flow/eco.tcl in its global-route stage, sourced from
+# grt_ports.tcl, with timing set up as sign-off sets it (r17, r21).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The detailed router left one violation from its eighth pass on and ran 20

@@ -22,7 +22,14 @@ if { [info exists ::env(MSP_ECO)] && !$::env(MSP_ECO) } {
 
 source $::env(MSP_FLOW_DIR)/hold_cells.tcl
 
-global eco_hold_margin eco_setup_margin eco_delay_cell eco_patch_rounds eco_patch_setup
+global eco_hold_margin eco_setup_margin eco_delay_cell eco_patch_rounds eco_patch_setup eco_stage
+
+# The same repair runs after global routing (grt_ports.tcl sets ::eco_stage
+# to global_route), on the global router's parasitics and with margins for
+# what routing adds: r21 read setup 29 ps and hold 14 ps worse on the routed
+# wires than on the global routes of the same layout. It then ends with the
+# incremental global route, before any routing of wires.
+set eco_stage [expr { [info exists ::eco_stage] ? $::eco_stage : "routed" }]
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -34,6 +41,10 @@ global eco_hold_margin eco_setup_margin eco_delay_cell eco_patch_rounds eco_patc
 # has 7 ps of setup and 8 ps of hold), so the repair refuses them.
 set eco_hold_margin  [expr {[info exists ::env(MSP_ECO_HOLD_MARGIN)] ? $::env(MSP_ECO_HOLD_MARGIN) : 5}]
 set eco_setup_margin [expr {[info exists ::env(MSP_ECO_SETUP_MARGIN)] ? $::env(MSP_ECO_SETUP_MARGIN) : 0}]
+if { $eco_stage eq "global_route" } {
+  set eco_hold_margin  [expr {[info exists ::env(MSP_GRT_HOLD_MARGIN)] ? $::env(MSP_GRT_HOLD_MARGIN) : 10}]
+  set eco_setup_margin [expr {[info exists ::env(MSP_GRT_SETUP_MARGIN)] ? $::env(MSP_GRT_SETUP_MARGIN) : 25}]
+}
 set eco_delay_cell   [expr {[info exists ::env(MSP_ECO_DELAY_CELL)] ? $::env(MSP_ECO_DELAY_CELL) : "HB4xp67_ASAP7_75t_R"}]
 set eco_patch_rounds [expr {[info exists ::env(MSP_ECO_PATCH_ROUNDS)] ? $::env(MSP_ECO_PATCH_ROUNDS) : 3}]
 
@@ -175,9 +186,18 @@ proc eco_hold_patch { block cell margin rounds } {
 set block [ord::get_db_block]
 set spef  $::env(RESULTS_DIR)/5_2_route_eco.spef
 
-eco_extract $spef
-eco_constrain $spef
-eco_report "Routed, before repair"
+if { $eco_stage eq "global_route" } {
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_sdc $::env(MSP_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  eco_report "Global route, before repair"
+} else {
+  eco_extract $spef
+  eco_constrain $spef
+  eco_report "Routed, before repair"
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -193,6 +213,16 @@ global_route -start_incremental
 # nearer clock net first, so that the repairs below see their new arrival.
 source $::env(MSP_FLOW_DIR)/route_ports.tcl
 route_ports
+
+# On global routes, the estimator stops on the cells that the port taps add
+# and remove (EST-0104, inconsistent parasitics state): the taps are placed
+# and routed globally first, and the estimate is made again.
+if { $eco_stage eq "global_route" } {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
 
 # The SDC holds scan_en by case analysis, so no repair has seen the slew of
 # its buffer tree (flow/scan/stitch.tcl). It is repaired here with the case
@@ -236,6 +266,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 eco_report "Legalized, old parasitics on unchanged nets"
+
+if { $eco_stage eq "global_route" } {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  eco_report "Global route, after repair"
+  route_ports 0
+  return
+}
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets

@@ -19,3 +19,4 @@ r17,routed-database repair on a copy of r14 (changed nets unrouted),0.0001,0.000
 r18,global route of the changed flow (flow timing after the tree),0.00004,,-0.053,0,,,,r18_new_tree.rst
 r19,scan enable tree on r14's placement,,,,,,,,r19_scan_enable.rst
 r20,global route of the rebuilt flow and of M2 at 0.50 (flow timing),-0.0645,,-0.031,0,,,,r20_rebuild_m2.rst
+r21,detailed route of the changed flow and whole sign-off (router's layout unrepaired),-0.0935,-2.745,-0.0445,0,60865 unjudged in 129 windows,,,r21_routed.rst

@@ -11,20 +11,18 @@ SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, t
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen. The last whole sign-off run judged the first routed layout
-(r14: the flow of commit `4b62832`, the configuration of commit `31018e6`) and gave **SIGNOFF OPEN**, with every
-miss on the pending list (`signoff/pending`). Function, logic (with the RTL proof), LVS, grid, power, corners,
-parasitics, constraints and exceptions pass there.
+The design is **not signed off**. The RTL is frozen. The last whole sign-off run (r21, 2026-12-22) judged the
+changed flow routed in detail: synthesis to global route from commit `4a2617f`, the router's own layout (the repair on
+the routed database did not complete, see below), fill and GDS, with the configuration and pending list of the
+commit that records r21. It gives **SIGNOFF OPEN**: every miss is on the pending list (`signoff/pending`) except the
+four rows that r21 found empty (the two DRC rules and both static drop rows), which that commit removes. Function,
+logic (with the RTL proof), LVS, DRC in the windows drawn, static IR drop, grid, power, corners, parasitics,
+constraints and exceptions pass there. The earlier whole sign-off was r14 (flow of commit `4b62832`).
 
-Since r14 the flow has changed at the causes of those misses, and each change was judged before routing: the clock
-tree (r15, r18), the power grid and bump sites (r16), the flow's timing set up as sign-off's and the repair on the
-routed database (r17), and the scan enable tree (r19). The full flow of commit `7d4bb18` (run r18) reached global
-routing without overflow. Its build was lost with its machine before detailed routing finished, and the rebuild of
-the same flow (run r20, commit `a968830`) again reached global routing without overflow, with a trial of a lighter
-M2 beside it; neither was routed in detail to the end, so the sign-off column below is still r14's. The table gives each target of the specification against
-the measured result, and, where the flow changed, the figure measured on the changed flow before routing.
+The table gives each target of the specification against the measured result of r21, and r14's where r21 did not
+measure it.
 
-| Target | Limit | Signed-off measurement (r14) | Changed flow, before routing | Source |
+| Target | Limit | Signed-off measurement | Flow's own reading | Source |
 |---|---|---|---|---|
 | Throughput | 8 cycles a vector or fewer | 8.000 | | testbench, `+test=workload` |
 | Receive latency | 29 edges or fewer | 22 | | testbench, `+test=workload` |
@@ -33,17 +31,18 @@ the measured result, and, where the flow changed, the figure measured on the cha
 | Rotators | 1 to 3 | 1 | | CONFIG register, `bench_rotators` |
 | Cells | about 50,000 (estimate) | 128,397 synthesized; 143,365 routed, with 7,752 taps and 195,242 fill cells besides | 143,418 at global route (r18) | r14 sign-off `size`, `make utilization-final` |
 | Outline | 1.2:1 at 53% starting utilization | core 269.5 x 224.6 um: 53.0% placed, 56.5% routed | | r09, r14, `scripts/utilization.py` |
-| Setup at SS, 943 ps | no violation at sign-off | **-62.0 ps** (199 endpoints) in `func`; +7.2 ps in `shift` | +0.04 ps after the tree's repair (flow timing, r18) | r14 sign-off `slack` |
-| Setup at TT and FF | no violation | +175.4 and +242.5 ps in `func` | | r14 sign-off `slack` |
-| Hold | no violation at sign-off | **-30.1 / -31.4 / -37.6 ps** at SS / TT / FF, the same in both modes | repair on the routed database: -7.0 ps at FF on a copy of r14 (r17) | r14 sign-off `slack` |
-| Port-register skew | within 5% of the period (47 ps) of the mean | **151.8 / 118.6 / 99.9 ps** at SS / TT / FF | worst port group 19.3 ps from the mean at SS on global-route parasitics; 36.0 / 24.0 ps at SS / FF on placement parasitics, no register over (r18) | r14 sign-off `clocks` |
-| Clock-pin slew at TT | 60 ps | **86.5 ps** on 23 pins | cause fixed: 85 groups of far clock sinks given their own buffer (r18); not measured routed | r14 sign-off `clocks` |
-| Scan enable slew at SS | 0.32 ns | **0.497 ns** | 0.255 ns worst on r14's placement (r19) | r14 sign-off `electrical` |
+| Setup at SS, 943 ps | no violation at sign-off | **-93.5 ps** (98 endpoints) in `func`, router's layout unrepaired (r21); r14: -62.0 ps | the repair on the routed database read +0.4 ps on the same layout before its route failed (flow timing, r21) | r21 sign-off `slack` |
+| Setup at TT and FF | no violation | pass (r21) | | r21 sign-off `slack` |
+| Hold | no violation at sign-off | **-17.5 / -26.7 / -44.5 ps** at SS / TT / FF, the same in both modes (r21); r14: -30.1 / -31.4 / -37.6 | +5.7 / +5.0 ps at SS / FF after the routed-database repair, before its route failed (flow timing, r21) | r21 sign-off `slack` |
+| Port-register skew | within 5% of the period (47 ps) of the mean | **73.2 / 64.1 / 61.8 ps** at SS / TT / FF, 9 / 3 / 1 of 436 registers over (r21); r14: 151.8 / 118.6 / 99.9 ps, 140 over | the routed-wire pass hung the three north-west registers at -6.5 ps before the route failed (r21) | r21 sign-off `clocks` |
+| Clock-pin slew at TT | 60 ps | **101.6 ps** on 1 pin, `u_core_reset_sync/rst$_DFF_P_/CLK` (r21); r14: 86.5 ps on 23 | | r21 sign-off `clocks` |
+| Output capacitance | Liberty's limits | **1 pin over**: `u_engine/scalar/_42385_/Y` 25.8 fF against 23.04, no repair after the router (r21) | | r21 sign-off `electrical` |
+| Signal slew at SS | 0.32 ns | **0.432 ns**, 179 pins over, functional pins worst, no repair after the router (r21); r14: 0.497 ns on the scan enable | | r21 sign-off `electrical` |
 | SLVT share | 35% of cells or less | 0% (LVT 31.6%, RVT 68.4%) | | r14, `make vt-share` |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7, one router violation left (M4 spacing at a macro pin) | M2 to M7; the grid adds M7 straps, global route without overflow (r18) | r14 |
-| DRC | clean | **78 markers** in two rules (M6.W.2, V7.M7.EN.1), in the 129 windows drawn | none in those rules on the placed design with the new grid (r16) | r14 sign-off `drc` |
+| DRC | clean | passes in the 129 windows drawn of 644 (r21; 60,865 markers in 15 rules that the sign-off does not judge); r14: 78 markers in M6.W.2 and V7.M7.EN.1 | | r21 sign-off `drc` |
 | LVS | every pin on its net | passes (metal traced to the cells' pins; the kit has no LVS deck) | | r14 sign-off `lvs` |
-| Static IR drop | 3% a rail | **VSS 6.18%, VDD 4.72%** at the 72 bump sites of each rail | VSS 2.07%, VDD 2.44% with the new grid and 81 sites a rail, on r14's layout (r16) | r14 sign-off `ir` |
+| Static IR drop | 3% a rail | VDD 2.62%, VSS 1.99% at 81 source points a rail (r21); r14: VSS 6.18%, VDD 4.72% | | r21 sign-off `ir` |
 | Power at TT, workload | (no limit) | 95.44 mW, with the twelve SRAMs at 59.83 mW (35.83 mW of typical views and the 2.0 mW a macro that the drop check adds) | | r14 sign-off `power` |
 | Idle power | 15% of sustained-load power | 12.6% (5.23 of 41.54 mW at TT, cells with the tree) | | r14 layout, `make idle-power` |
 
@@ -85,29 +84,35 @@ estimated at the routed values, port groups hung at the mean arrival after the t
 clock sinks given their own buffer; r15, r18), the power grid from a drop budget (specification, section 11; r16),
 the flow's timing set up as sign-off's and the repair on the routed database as a flow stage (r17), the scan enable
 tree (r19), the late change as a patch with its tests and sign-off configuration (`eco/`, `make eco-rtl`,
-`signoff/msp_eco.toml`), the integration notes, and CI running its parts side by side.
+`signoff/msp_eco.toml`), the integration notes, and CI running its parts side by side. Judged routed in r21: the
+power grid and bump sites (static drop VDD 2.62%, VSS 1.99%, under 3% a rail) and the grid's two DRC rules (no marker),
+both closed.
 
-Open (each with its row in `signoff/pending`, whose figures are still r14's):
-- Detailed routing, repair on the routed database, and the whole sign-off run of the changed flow (r18, rebuilt in
-  r20). The rebuild reads -64.5 ps of setup and -30.9 ps of hold at global route (flow timing, before the repair on
-  the routed database), and its worst port group is 63.9 ps from the mean on global-route parasitics, against
-  19.3 ps in r18, so the tree's port balance is not yet stable from run to run.
-- The load on M2 at pin access: halving M2 at global route (r20) moved a fifth of the M2 wire up, without overflow,
-  for 2.3% more wire and a setup miss at global route doubled to -131.7 ps. Its detailed route gave 26,291
-  violations after the first pass (r18: 30,965), 64% of them still on M2, at a 43.8 GB peak on 12 threads, and was
-  stopped there; it is not in the flow, and cell padding where pin density is highest is the next trial.
-- Setup at SS missed by 62 ps and hold by 30 to 38 ps on r14. The repair on the routed database reached +0.1 ps of
-  setup and -7.0 ps of hold at FF on a copy of r14 (flow timing, changed nets not routed); hold on the `pf_ready`
-  paths needs delay on branches that only they use.
-- The port-register skew, the clock-pin slew, the scan enable slew, the two DRC rules, the router's one M4
-  violation at `u_eq3` and the static drop: fixed in the flow as above, not yet judged on a routed layout.
+Open (each with its row in `signoff/pending`, with r21's figures):
+- The repair on the routed database (`flow/eco.tcl`, with `flow/route_ports.tcl` for the port registers) took the
+  flow's reading of r21's routed layout from -93.5 to +0.4 ps of setup and from -44.5 to +5.0 ps of hold at FF, and
+  hung the three late north-west port registers at -6.5 ps, but the detailed route of its 958 changed nets failed
+  twice: in the router's own session it crashed (signal 11 in pin access), and in a session of its own it read 1.7
+  million violations a third of the way through its first pass and was stopped. The flow therefore hands the router's
+  layout to fill unrepaired (`MSP_ROUTE_ECO = 0`), and setup, hold, slew, capacitance and port skew above are that
+  layout's. The same repair after global routing, before the router, stops with EST-0104 in its `repair_design` and
+  is not in the flow.
+- Port-register skew: the tree fed the north-west corner, where the clock port enters, from its south-east quarter
+  over a 130 um net (231 ps of slew at its far end), and the tree's own pass misread that net by 70 ps (r21). Its
+  pass now reads a net at its pin nearest the group (commit after r21, not yet run). The routed worst is
+  `u_store/valid_q[238]`, 73.2 ps at SS.
+- The router's one M4 spacing violation at the pin edge of `u_eq3` is left again (r21, as r14).
+- The load on M2 at pin access: 69% of r21's 30,198 first-pass violations; halving M2 at global route (r20) took 15%
+  off the first pass and doubled the setup miss at global route, so it is not in the flow. Cell padding where pin
+  density is highest is the next trial. The router took 1 h 55 min on 12 threads, with a 46.0 GB peak (r21).
 - A scan_en change is not timed by sign-off: both modes hold it constant, and timing it across the two clocks
   would need a bound beyond the one-period limit on `set_max_delay` (r19).
-- SLVT is not yet used for setup, and the detailed router's memory (47.1 GB at 12 threads in r14) against thread
-  count is not yet measured.
+- SLVT is not yet used for setup, and the detailed router's memory (46.0 GB at 12 threads in r21, 47.1 GB in r14)
+  against thread count is not yet measured.
 - The late change's layout stage (`make eco`: `flow/eco_cones.py` computes the patch of the changed registers' fan-in
   cones from the base and new netlists, `flow/eco_change.tcl` applies, places and routes it) is written but has not
-  run on a routed base database, so its sign-off has not run either. The hand-off views (`make handoff`, `make
+  run on a routed base database, so its sign-off has not run either; its detailed route of the patched nets faces the
+  same failure as the routed-database repair above. The hand-off views (`make handoff`, `make
   views`) were built end to end only on a copy of a placed database, to test the steps; no routed views exist yet.
   Release 1.0 is not declared.
 - Two mutants survive the testbench, within the sign-off bars, and no test can catch either, because neither changes
@@ -122,7 +127,7 @@ Open (each with its row in `signoff/pending`, whose figures are still r14's):
   schedule cycle by cycle (`make engine-issue`, with `make engine-issue-case` as its failing case) and catches this
   mutant on a copy of the RTL (288 mismatches, first at cycle 1872). The sign-off's mutant run can't use it, because
   its extra benches must drive `msp_top` and its mutants exist only in the flattened top, so the sign-off's own count
-  still lists both as survivors. The unit run is not yet in CI.
+  still lists both as survivors. The unit run is in CI (`make ci-sources`).
 - Counter wrap of the 32-bit status counters is not tested, because it needs 2^32 events.
 
 ## Tools
