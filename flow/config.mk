@@ -91,9 +91,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_ports.tcl
 
 # The flow's own repair after global routing stays off: its hold pass
 # stalled at -13 ps on u_regs/read_hold_q, adding a buffer an iteration with
-# no gain, with timing not set up as sign-off's (run r12). The repair after
-# global routing is flow/eco.tcl in its global-route stage, sourced from
-# grt_ports.tcl, with timing set up as sign-off sets it (r17, r21).
+# no gain, with timing not set up as sign-off's (run r12). flow/eco.tcl has a
+# global-route stage (::eco_stage global_route) with timing set up as
+# sign-off sets it, but on a copy of r21's global routes its repair_design
+# stopped with EST-0104, so no stage sources it yet.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The detailed router left one violation from its eighth pass on and ran 20
