@@ -160,7 +160,15 @@ record. Its lines, as printed:
            fail slew/func/TT: 101.57 ps (at most 60), u_core_reset_sync/rst$_DFF_P_/CLK; 1 of 15058 pins over
            fail port_skew/func/TT/clk: 0.064056 ns, 3 of 436 over;  port_skew/func/FF/clk: 0.061841 ns, 1 of 436 over
 
-Lock, size, design, structure, placement, crossings, equivalence, bench,
+.. code-block:: text
+
+   SIGNOFF FAIL msp (not signed off): 22 passed; failed: ir, drc, electrical; open: routing, slack, clocks;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_store/u_eq3/u_macro and
+                u_store/fb_rdata[128] at 129.052 44.160 um
+
+The run recorded its figures in runs/signoff.csv (setup -93.5 ps, hold
+-44.5 ps, 94.4 mW, 896,570 um of wire). Lock, size, design, structure, placement, crossings, equivalence, bench,
 coverage, grid, LVS, parasitics, macros, corners, power, gate-level
 simulation, mutants, RTL proof, constraints, exceptions and SDC passed. The
 static drop read VDD 2.62% and VSS 1.99% (under 3% a rail), so the grid and
