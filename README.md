@@ -13,8 +13,8 @@ SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, t
 
 The design is **not signed off**. The RTL is frozen. The last whole sign-off run (r21, 2026-12-22) judged the
 changed flow routed in detail: synthesis to global route from commit `4a2617f`, the router's own layout (the repair on
-the routed database did not complete, see below), fill and GDS, with the configuration and pending list of the
-commit that records r21. It gives **SIGNOFF FAIL** ("failed: ir, drc, electrical; open: routing, slack, clocks"): ir and drc failed only on
+the routed database did not complete, see below), fill and GDS, with the configuration and pending list as they stood at
+commit `3c38a7f`. It gives **SIGNOFF FAIL** ("failed: ir, drc, electrical; open: routing, slack, clocks"): ir and drc failed only on
 pending rows under which nothing failed any more (both static drop rows and the grid's two DRC rules), and
 electrical on the two signal-slew rows at TT that were empty and on one new pin over its capacitance limit. The
 commit that records r21 removes the empty rows and lists the capacitance item, so every miss of r21 now has its row;
