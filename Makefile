@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SIGNOFF = signoff run signoff/msp.toml -j $(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final views ci ci-sources ci-flow ci-eco signoff model \
+.PHONY: all synth floorplan place cts route repair final views ci ci-sources ci-flow ci-eco signoff model \
         check-floorplan check-floorplan-case scan-shift scan-shift-case \
         reset-xcheck reset-xcheck-case measure measure-cases utilization \
         utilization-final vt-share idle-power idle-power-case pictures clean FORCE
@@ -45,15 +45,16 @@ INPUTS_floorplan ?= flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/suppl
                     flow/rc.tcl flow/scan/swap.tcl
 INPUTS_place     ?= flow/place.tcl flow/place_repair.tcl flow/supply.tcl flow/scan/stitch.tcl
 INPUTS_cts       ?= flow/cts_pre.tcl flow/cts.tcl flow/cts_ports.tcl flow/hold_cells.tcl
-INPUTS_route     ?= flow/hold_cells.tcl flow/grt_ports.tcl flow/cts_ports.tcl flow/route_eco.tcl flow/eco.tcl \
-                    flow/route_ports.tcl
+INPUTS_route     ?= flow/hold_cells.tcl flow/grt_ports.tcl flow/cts_ports.tcl
+INPUTS_repair    ?= flow/hold_cells.tcl flow/route_rcx.tcl flow/route_eco.tcl flow/eco.tcl flow/route_ports.tcl flow/cts_ports.tcl
 INPUTS_final     ?=
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
 $(STAMPS)/place.hash:     $(STAMPS)/floorplan.hash
 $(STAMPS)/cts.hash:       $(STAMPS)/place.hash
 $(STAMPS)/route.hash:     $(STAMPS)/cts.hash
-$(STAMPS)/final.hash:     $(STAMPS)/route.hash
+$(STAMPS)/repair.hash:    $(STAMPS)/route.hash
+$(STAMPS)/final.hash:     $(STAMPS)/repair.hash
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -70,6 +71,7 @@ floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+repair:    $(STAMPS)/repair.done
 final:     $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -89,25 +91,31 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# The repair on the routed database (flow/route_eco.tcl) would run between
-# the router and the fill step, in a session of its own. It is off
-# (MSP_ROUTE_ECO = 0) since run r21: in the router's own session the second
-# detailed route crashed in pin access, and in a fresh session the router
-# took every net as new and routed it over its old wires (1.7 million
-# violations a third of the way through its first pass). The router's result
-# goes to the fill step as it is.
-MSP_ROUTE_ECO ?= 0
-
+# The detailed router's own result is kept as 5_2_route_drt.odb, so that the
+# repair on the routed database, a stage of its own, can be run again from
+# it when only the repair's scripts change.
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	touch $@
+
+# The repair on the routed database (flow/route_eco.tcl) runs in a session of
+# its own, from the router's result and its extraction (flow/route_rcx.tcl,
+# in another session, since the extraction rewrites the wires it reads), and
+# writes 5_2_route.odb for the fill step. MSP_ROUTE_ECO = 0 sends the
+# router's result to fill as it is.
+MSP_ROUTE_ECO ?= 1
+
+$(STAMPS)/repair.done: $(STAMPS)/repair.hash $(STAMPS)/route.done
+	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
 	if [ "$(MSP_ROUTE_ECO)" = 1 ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_rcx.tcl RUN_LOG_NAME_STEM=5_2_route_rcx; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco; \
 	fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/repair.done
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -60,6 +60,14 @@ set eco_patch_setup  [expr {[info exists ::env(MSP_ECO_PATCH_SETUP)] ? $::env(MS
 # parasitics, as the sign-off extraction does. Its SPEF names the nets under
 # kept modules without the escape before the slash, so this database reads
 # its own extraction, which carries the same values.
+#
+# The extraction orders each net's wires in the database and, on r21's
+# layout, rewrote them: a sampled net with 34 entries of wire data kept 6
+# after extract_parasitics, and the detailed router then read 1.7 million
+# violations a third into its first pass (run r23). So the routed database
+# is extracted in a session of its own (flow/route_rcx.tcl), which writes
+# only the SPEF, and a session that writes the database never extracts
+# before it has written it.
 proc eco_extract { spef } {
   if { ![info exists ::eco_rcx_corner] } {
     define_process_corner -ext_model_index 0 X
@@ -194,7 +202,9 @@ if { $eco_stage eq "global_route" } {
   estimate_parasitics -global_routing
   eco_report "Global route, before repair"
 } else {
-  eco_extract $spef
+  if { ![file exists $spef] } {
+    error "no extraction of the routed database ($spef): flow/route_rcx.tcl writes it in a session of its own"
+  }
   eco_constrain $spef
   eco_report "Routed, before repair"
 }
@@ -294,7 +304,52 @@ dict for {name pins} [eco_net_signatures $block] {
   incr rerouted
 }
 utl::info FLW 503 "Routed-database repair: $rerouted nets to route again."
+
+# The nets named in the router's last violations are routed again too, with
+# the guides they had (r21 left u_store/fb_rdata[128] against a pin of
+# u_store/u_eq3/u_macro on M4).
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [file exists $drc_report] } {
+  set stream [open $drc_report]
+  set named {}
+  foreach line [split [read $stream] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set named $name 1
+    }
+  }
+  close $stream
+  foreach name [dict keys $named] {
+    # The report escapes brackets as the database does; a name is tried
+    # as written and without its escapes.
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if { $net eq "NULL" } {
+      utl::warn FLW 507 "Net $name of the router's violations is not in the database."
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      utl::info FLW 508 "Net $name, named in the router's violations, is routed again."
+    }
+  }
+}
 global_route -end_incremental
+
+# In a fresh session the detailed router routes every net that has guides,
+# wired or not: on r21's layout it laid new wires over the old ones of all
+# 144,000 nets (1.7 million violations a third into its first pass). A net
+# that keeps its wires therefore loses its guides, and the router takes it as
+# a fixed neighbour.
+set kept 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    $net clearGuides
+    incr kept
+  }
+}
+utl::info FLW 506 "Routed-database repair: guides cleared on $kept nets that keep their wires."
 
 if { [info exists ::all_args] } {
   set route_args $::all_args
@@ -331,7 +386,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
-eco_extract $spef
-eco_read_spef $spef
-eco_report "Routed, after repair"
-route_ports 0
+# The routed result is read again only once the database is written:
+# route_eco.tcl calls this after writing it.
+proc eco_final_report { spef } {
+  eco_extract $spef
+  eco_read_spef $spef
+  eco_report "Routed, after repair"
+  route_ports 0
+}

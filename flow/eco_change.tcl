@@ -377,6 +377,18 @@ dict for {name _} $eco_touched {
 utl::info FLW 604 "ECO routing: [dict size $eco_touched] nets to route again."
 global_route -end_incremental
 
+# In a fresh session the detailed router routes every net that has guides,
+# wired or not, and lays new wires over old ones. A net that keeps its wires
+# therefore loses its guides, and the router takes it as a fixed neighbour.
+set kept 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net clearGuides
+        incr kept
+    }
+}
+utl::info FLW 606 "ECO routing: guides cleared on $kept nets that keep their wires."
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

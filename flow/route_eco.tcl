@@ -8,7 +8,8 @@
 # there, for the changed nets, stopped with signal 11 in the router's pin
 # access (FlexGCWorker::initDesign), so the repair now starts from a fresh
 # session, as an ECO round on a routed block does. It writes 5_2_route.odb
-# for the fill step.
+# for the fill step. The routed database is extracted first, by
+# flow/route_rcx.tcl in a session of its own (see eco.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
@@ -36,3 +37,8 @@ if { ![design_is_routed] } {
 }
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# The extraction changes the wires in memory, so it comes after the write.
+if { ![info exists ::env(MSP_ECO)] || $::env(MSP_ECO) } {
+  eco_final_report $::env(RESULTS_DIR)/5_2_route_repaired.spef
+}
