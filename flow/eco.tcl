@@ -342,14 +342,34 @@ global_route -end_incremental
 # 144,000 nets (1.7 million violations a third into its first pass). A net
 # that keeps its wires therefore loses its guides, and the router takes it as
 # a fixed neighbour.
+# Their guides are kept aside, for a net that the router later needs to
+# route again (DRT-1231 below).
 set kept 0
+set ::eco_saved_guides [dict create]
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    set saved {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set ::eco_saved_guides [$net getName] $saved
     $net clearGuides
     incr kept
   }
 }
 utl::info FLW 506 "Routed-database repair: guides cleared on $kept nets that keep their wires."
+
+proc eco_restore_guides { net } {
+  if { [llength [$net getGuides]] > 0 || ![dict exists $::eco_saved_guides [$net getName]] } {
+    return
+  }
+  foreach guide [dict get $::eco_saved_guides [$net getName]] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+}
 
 if { [info exists ::all_args] } {
   set route_args $::all_args
@@ -360,7 +380,8 @@ if { [info exists ::all_args] } {
 # The router can stop on a pin without an access point on a net that the
 # repair did not touch (DRT-1231). That net's wires are destroyed as well and
 # the route is run again. The Tcl error carries only the message's number,
-# so the pin is read from the router's log.
+# so the pin is read from the router's log, in either of its two wordings
+# (r23 stopped in its third pass on "Pin ... does not have access point").
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
@@ -368,7 +389,8 @@ for {set attempt 1} {1} {incr attempt} {
   if { !$failed } {
     break
   }
-  if { $attempt > 3 || ![regexp {\[ERROR DRT-\d+\] No access point for (\S+)/([^/ ]+) \(} $route_log -> cell pin] } {
+  if { $attempt > 3 || (![regexp {\[ERROR DRT-\d+\] No access point for (\S+)/([^/ ]+) \(} $route_log -> cell pin]
+        && ![regexp {\[ERROR DRT-\d+\] Pin (\S+)/([^/ ]+) does not have access point} $route_log -> cell pin]) } {
     error $message
   }
   set inst [$block findInst $cell]
@@ -381,6 +403,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set net [$iterm getNet]
   utl::warn FLW 505 "No access point on $cell/$pin, routing [$net getName] again."
+  eco_restore_guides $net
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
