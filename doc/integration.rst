@@ -27,9 +27,12 @@ Supply          0.7 V (TT), sign-off also at SS (0.63 V, 100 C)    The specifica
 Pins            By interface on the four edges (section 5)         The specification, section 9.4
 ==============  =================================================  ========================================
 
-The design is not signed off. The last whole sign-off run (run r14) ended
-with the verdict ``SIGNOFF OPEN``, and every item it left open is listed in
-section 10. Each measured figure in these notes names the run it comes from.
+The design is not signed off. The last whole sign-off run (run r21) ended
+with the verdict ``SIGNOFF FAIL`` on the router's own layout, not repaired
+after routing, and every item it left open is listed in section 10. The
+verdict was FAIL rather than OPEN only because of pending rows that nothing
+failed under any more and one new pin over its capacitance limit; the list
+now carries each miss of r21. Each measured figure in these notes names the run it comes from.
 The SRAM macros have a typical view only, so every figure that rests on them
 (their power, the static drop and timing on paths to and from the macros) is
 an estimate.
@@ -99,17 +102,19 @@ clock balance. The figures are given below.
 ====================================  ==========================  ========================================  =======
 Figure                                Limit                       Measured                                  Source
 ====================================  ==========================  ========================================  =======
-Mean insertion delay, port registers  None                        0.667 ns at SS, 0.38 ns at FF             Run r14
-Port-register arrival from the mean   47.2 ps (5% of the period)  151.8 / 118.6 / 99.9 ps at SS / TT / FF   Run r14
-Clock-pin slew at TT                  60 ps                       86.5 ps on 23 pins                        Run r14
+Mean insertion delay, port registers  None                        0.542 ns at SS (0.667 ns in run r14)      Run r21
+Port-register arrival from the mean   47.2 ps (5% of the period)  73.2 / 64.1 / 61.8 ps at SS / TT / FF     Run r21
+Clock-pin slew at TT                  60 ps                       101.6 ps on 1 pin                         Run r21
 ====================================  ==========================  ========================================  =======
 
 The insertion delay counts from the ``clk`` pin driven by the constraints'
 ``BUFx2`` driving cell, and the clock input itself takes 80 to 114 ps of it
-(run r15). The tree is being rebuilt with larger unit gates and clock wires at
-their routed values, which gave a mean of 640 ps on the placed database of
-run r14 with placement parasitics (run r15). The chip must therefore balance
-to the insertion delay of the final layout, not to these figures.
+(run r15). The tree of run r21 was built with larger unit gates and clock
+wires at their routed values; 9 of its 436 port registers read outside the
+window at SS, all from the north-west corner. A later change to the tree's
+port pass brought the worst port group to 32.6 ps on global routes (run r22,
+flow timing, not yet routed in detail). The chip must therefore balance to
+the insertion delay of the final layout, not to these figures.
 
 4 Resets
 ========
@@ -306,17 +311,17 @@ The static drop must be at most 3% on each rail (21 mV of 0.7 V), and the
 whole 3% is the block's own. The measured drops are given below, at the
 workload power of run r14 with the macros counted as in section 7.
 
-=======  ======  ==========================  ============================
-Rail     Limit   Grid of run r14             Redesigned grid (run r16)
-=======  ======  ==========================  ============================
-VSS      3%      6.18%, 43.2 mV (estimate)   2.07%, 14.5 mV (estimate)
-VDD      3%      4.72%, 33.0 mV (estimate)   2.44%, 17.1 mV (estimate)
-=======  ======  ==========================  ============================
+=======  ======  ==========================  ============================  ==========================
+Rail     Limit   Grid of run r14             Redesigned grid (run r16)     Redesigned grid, routed
+=======  ======  ==========================  ============================  ==========================
+VSS      3%      6.18%, 43.2 mV (estimate)   2.07%, 14.5 mV (estimate)     1.99% (run r21, sign-off)
+VDD      3%      4.72%, 33.0 mV (estimate)   2.44%, 17.1 mV (estimate)     2.62% (run r21, sign-off)
+=======  ======  ==========================  ============================  ==========================
 
 The figures of run r16 were measured on the routed layout of run r14 with its
-grid replaced by the redesigned one. They are not a routed sign-off result.
-No layout has yet been routed with the new grid, and the old signal wiring was
-not checked against the new straps.
+grid replaced by the redesigned one. Run r21 routed a layout on the
+redesigned grid, and the sign-off's drop check passed on it at 81 source
+points a rail.
 
 9 Precoder switch-over
 ======================
@@ -341,55 +346,46 @@ transmitter keeps its last precoder for that block.
 10 Sign-off status
 ==================
 
-The design is not signed off. In run r14 the whole sign-off run judged the
-first routed layout in the ``func`` and ``shift`` modes at SS, TT and FF. Its
-verdict was ``SIGNOFF OPEN`` with 23 checks passed and the routing, drop, DRC,
-slack, clock and electrical checks open. Every open item is listed below with
-its figure and limit, its cause and its status. The later runs r15 to r17 were
-trials on copies of the r14 databases, and their figures are flow estimates,
-not sign-off results.
+The design is not signed off. In run r21 the whole sign-off run judged the
+router's own layout, which the repair on the routed database had not yet
+reached, in the ``func`` and ``shift`` modes at SS, TT and FF. Its verdict
+was ``SIGNOFF FAIL``: the static drop, the grid's DRC rules, function, logic,
+LVS, power and the constraints passed, and the items below stayed open. Each
+is in the sign-off's pending list with the same figure.
 
-==============================  ===================================  ====================================  ======================================
-Item                            Figure (limit), run r14              Cause                                 Status
-==============================  ===================================  ====================================  ======================================
-Setup, SS, func                 -62.0 ps (0), 199 of 31,784          No repair since the tree. The repair  Open. A repair on the routed database
-                                endpoints                            after global routing stalled (run     now runs after detailed routing. On a
-                                                                     r12)                                  copy of the r14 database it reached
-                                                                                                           +0.1 ps with the changed nets unrouted
-                                                                                                           (run r17)
-Hold, SS, func and shift        -30.1 ps (0), 5 endpoints            Scan hops and port inputs between     Open. The same repair reached +16.1 ps
-                                                                     clock branches that arrive far        at SS (run r17, flow estimate)
-                                                                     apart, the register file's branch
-                                                                     behind 16 delay buffers
-Hold, TT, func and shift        -31.4 ps (0), 27 endpoints           As at SS                              Open. TT was not timed in run r17
-Hold, FF, func and shift        -37.6 ps (0), 135 endpoints          As at SS. ``pf_ready`` is captured    Open. The same repair reached -7.0 ps,
-                                                                     103 ps after the mean                 on ``pf_ready`` paths (run r17, flow
-                                                                                                           estimate)
-Port-register skew, SS          151.8 ps (47.2), 140 of 436          The tree builder does not keep the    Open. The rebuilt tree put no port
-                                registers over                       port registers near the mean          register over 47 ps on r14's placement
-                                                                                                           (run r15, placement parasitics)
-Port-register skew, TT          118.6 ps (47.2), 42 registers over   As at SS                              As at SS
-Port-register skew, FF          99.9 ps (47.2), 9 registers over     As at SS                              As at SS
-Clock-pin slew, TT, both modes  86.5 ps (60), 23 pins, worst on a    Not yet diagnosed in a run record     Open. The flow now gives clock sinks
-                                ``BUFx24`` leaf with 12 loads                                              far from their leaf a buffer of their
-                                                                                                           own, not yet on a layout
-Pin slew, SS, both modes        231 pins over 0.32 ns, worst 0.497   The constraints hold ``scan_en``      Open. Tree rebuilt, no pin over 0.32
-                                ns, on the ``scan_en`` tree          constant, so no repair saw its tree   ns on r14's placement (section 6)
-Pin slew, TT, both modes        19 pins over 0.32 ns, worst 0.378    As at SS                              As at SS
-                                ns
-DRC rule M6.W.2                 76 markers in the 129 of 644         M6 pads of the grid's M5-to-M8 via    Open. None on the redesigned grid, on
-                                windows drawn (none)                 stacks, wider than 640 nm             a placed test database (run r16)
-DRC rule V7.M7.EN.1             2 markers in the windows drawn       V7 enclosed by M7 by less than 11 nm  Open. None on the redesigned grid, on
-                                (none)                               at the same stacks (run r16)          a placed test database (run r16)
-Static drop, VSS                6.18%, 43.2 mV (3%), estimate        No VSS bump in a 44 um strip at the   Open. 2.07% (estimate) on the
-                                                                     south edge, and via stacks missing    redesigned grid, not routed (run r16)
-                                                                     on four M8 straps (run r16)
-Static drop, VDD                4.72%, 33.0 mV (3%), estimate        As for VSS, with the VDD strip at     Open. 2.44% (estimate) on the
-                                                                     the north edge (run r16)              redesigned grid, not routed (run r16)
-Router, M4 spacing              1 marker (none)                      ``fb_rdata[128]`` against the pin     Open
-                                                                     shape of ``u_eq3``, left after the
-                                                                     router's 20 passes
-==============================  ===================================  ====================================  ======================================
+Setup, SS, func
+   -93.5 ps (limit 0), 98 of 31,784 endpoints, run r21. The layout had no
+   repair after the router. On the same wires the repair on the routed
+   database reads +0.4 ps; its detailed route had failed twice in run r21,
+   and the causes were found in run r23 (the extraction rewrote the wires it
+   then routed around). Open.
+Hold, SS / TT / FF, both modes
+   -17.5 / -26.7 / -44.5 ps (limit 0), 12 / 23 / 137 endpoints, run r21,
+   unrepaired. The same repair reads +5.7 ps at SS and +5.0 ps at FF. Open.
+Port-register arrival, SS / TT / FF
+   73.2 / 64.1 / 61.8 ps (limit 47.2), 9 / 3 / 1 of 436 registers over, run
+   r21, worst ``u_store/valid_q[238]``. The tree fed the north-west corner
+   from its south-east quarter over a 130 um net. The repair hangs the three
+   north-west registers on taps of their own (-6.5 ps, flow timing); the
+   tree's port pass now reads each net at its pin nearest the group (run
+   r22, 32.6 ps on global routes). Open.
+Clock-pin slew, TT, both modes
+   101.6 ps (limit 60) on ``u_core_reset_sync/rst$_DFF_P_/CLK``, run r21,
+   at the far end of the same north-west net. Open.
+Pin slew, SS, both modes
+   179 pins over 0.32 ns, worst 0.432 ns, run r21, unrepaired; the repair
+   runs ``repair_design`` on the routed wires with ``scan_en`` free. Open.
+Output capacitance, every corner and mode
+   1 pin over, ``u_engine/scalar/_42385_/Y`` at 25.8 fF (limit 23.04 fF),
+   run r21, unrepaired. Open.
+Router, M4 spacing
+   1 marker: ``fb_rdata[128]`` against a pin shape of ``u_eq3``, left by the
+   router after 20 passes (runs r14 and r21). The repair routes that net
+   again. Open.
+
+The DRC check passed in the 129 of 644 windows it drew in run r21, and also
+reported 60,865 markers in 15 rules that it does not judge; these were not
+investigated.
 
 Besides these items, the wrap of the 32-bit status counters at 2^32 is not
 tested (the specification, section 13.2).

@@ -83,3 +83,54 @@ Detailed route of the changed nets, 12 threads:
 
    pin access            8 min 34 s (all instances: a fresh session)
    pass 0                34 min 14 s, 5,599 violations, peak 47.6 GB
+   pass 1                29 min, 1,418 violations
+   pass 2                stopped at once:
+   [ERROR DRT-1231] Pin u_equalizer/u_lane_b/k1_low_q\[4\]/SE does not have access point
+   Error: route_eco.tcl, 32 DRT-1231
+
+Pass 0's 5,599 violations by kind and layer (the router's table):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    133      0    145      0     54      0     29      0
+   EOL                  0     52      0     79      0     56      0     12      0     29      0      0
+   Metal Spacing      587    766      0    134      0     51      0     14      0     29      0      0
+   Recheck              2    128      0    132      0    199      0     57      0     22      0      2
+   Short                0    452     42    430      1    469     24    119      3    274      0      1
+   eolKeepOut           0    324      0    346      0    252      0     60      0     90      0      0
+
+The router raises DRT-1231 when none of a pin's access points lies inside
+the box of the worker that holds the pin. The stage already retried this
+stop (destroy the wires of the pin's net and route again), but its pattern
+matched only the other wording of the message ("No access point for ...").
+The pin's net, ``scan_en_0_558``, is a branch of the scan enable tree.
+
+Trial e5 (commit ``8a009a2``: both wordings matched, and the retried net
+gets back the guides that were cleared before the route) repeated e4 figure
+for figure (5,599 after pass 0, 1,418 after pass 1, the same stop at the
+start of pass 2), then:
+
+.. code-block:: text
+
+   [WARNING FLW-0505] No access point on u_equalizer/u_lane_b/k1_low_q\[4\]/SE, routing scan_en_0_558 again.
+   [INFO DRT-0150] Reading design.
+   [INFO DRT-0165] Start pin access.
+
+The second detailed route in the same session read the design again and
+redid pin access for every instance, with no crash; it was stopped by the
+end of the session before its first pass ended. So the repair stage has not
+yet given a routed layout, and nothing of r23 has been signed off.
+
+What it costs and what is next
+------------------------------
+
+A detailed route of the changed nets in a fresh session costs a whole-die
+pin access (8.5 min) and three whole-die passes in the router's incremental
+mode (34, 29 and about 29 min on 12 threads), whatever the size of the
+change, then passes over the marked regions only; its peak was 47.6 GB with
+5.3 GB in swap (memory log of the session). The stop in the third pass
+costs all of it again. Next: let the retry finish (or destroy the wires of
+``scan_en_0_558`` before the first route, as the retry does), carry the
+repaired layout through fill and the whole sign-off, and run the stage on
+r22 once r22 is routed in detail.

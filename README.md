@@ -11,7 +11,9 @@ SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, t
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen. The last whole sign-off run (r21, 2026-12-22) judged the
+The design is **not signed off**. The RTL is frozen. Since r21 the tree's port pass was changed and rebuilt through
+global route (r22), and the repair on the routed database was made to route (r23, trials on r21's routed database; not
+yet complete); neither has been signed off. The last whole sign-off run (r21, 2026-12-22) judged the
 changed flow routed in detail: synthesis to global route from commit `4a2617f`, the router's own layout (the repair on
 the routed database did not complete, see below), fill and GDS, with the configuration and pending list as they stood at
 commit `3c38a7f`. It gives **SIGNOFF FAIL** ("failed: ir, drc, electrical; open: routing, slack, clocks"): ir and drc failed only on
@@ -92,18 +94,30 @@ power grid and bump sites (static drop VDD 2.62%, VSS 1.99%, under 3% a rail) an
 both closed.
 
 Open (each with its row in `signoff/pending`, with r21's figures):
-- The repair on the routed database (`flow/eco.tcl`, with `flow/route_ports.tcl` for the port registers) took the
+- The repair on the routed database (`flow/eco.tcl`, with `flow/route_ports.tcl` for the port registers) takes the
   flow's reading of r21's routed layout from -93.5 to +0.4 ps of setup and from -44.5 to +5.0 ps of hold at FF, and
-  hung the three late north-west port registers at -6.5 ps, but the detailed route of its 958 changed nets failed
-  twice: in the router's own session it crashed (signal 11 in pin access), and in a session of its own it read 1.7
-  million violations a third of the way through its first pass and was stopped. The flow therefore hands the router's
-  layout to fill unrepaired (`MSP_ROUTE_ECO = 0`), and setup, hold, slew, capacitance and port skew above are that
-  layout's. The same repair after global routing, before the router, stops with EST-0104 in its `repair_design` and
-  is not in the flow.
+  hangs the three late north-west port registers at -6.5 ps. Its detailed route of the 958 changed nets failed twice
+  in r21. Trials on copies of r21's routed database (r23, `runs/r23_repair_routed.rst`) found two causes. The
+  repair's own extraction rewrote the routed wires in the database (a sampled net kept 6 of its 34 entries of wire
+  data), and the router read what was left as kept routing. A router in a fresh session also routes every net that
+  still has guides. Since commit `0a720ad` the extraction runs in a session of its own (`flow/route_rcx.tcl`), the nets
+  that keep their wires lose their guides, and the route is a stage of its own (`make repair`, from
+  `5_2_route_drt.odb`). With these fixes the first pass on r21's layout ended at 5,599 violations and the second at 1,418
+  (against 1.7 million a third into the first pass before). The third pass then stopped on DRT-1231, a pin without an
+  access point (`u_equalizer/u_lane_b/k1_low_q[4]/SE`), in wording that the retry did not yet match. With the retry
+  fixed (commit `8a009a2`), the same stop came at the same place in a second trial, the retry took the pin's net
+  (`scan_en_0_558`) for routing with its guides back, and the router started again in the same session from the
+  repaired database, reading the design and its pin access anew; that run was stopped by the end of the session, so
+  the repair stage has not yet given a routed layout. One pass of this router over the whole die takes 30 to 34
+  minutes on 12 threads, with a 47.6 GB peak.
+  No repaired layout has been signed off, so setup, hold, slew, capacitance and port skew above are still the
+  router's own layout's. The same repair after global routing, before the router, stops with EST-0104 in its
+  `repair_design` and is not in the flow.
 - Port-register skew: the tree fed the north-west corner, where the clock port enters, from its south-east quarter
   over a 130 um net (231 ps of slew at its far end), and the tree's own pass misread that net by 70 ps (r21). Its
-  pass now reads a net at its pin nearest the group (commit after r21, not yet run). The routed worst is
-  `u_store/valid_q[238]`, 73.2 ps at SS.
+  pass now reads a net at its pin nearest the group. The worst port group went from 58.1 to 26.3 ps after the tree,
+  and from 63.9 to 32.6 ps on global routes (r22, flow timing, `runs/r22_port_pass.rst`). r22 is not routed in detail
+  yet. The routed worst at sign-off is still r21's `u_store/valid_q[238]`, 73.2 ps at SS.
 - The router's one M4 spacing violation at the pin edge of `u_eq3` is left again (r21, as r14).
 - The load on M2 at pin access: 69% of r21's 30,198 first-pass violations; halving M2 at global route (r20) took 15%
   off the first pass and doubled the setup miss at global route, so it is not in the flow. Cell padding where pin
@@ -114,8 +128,8 @@ Open (each with its row in `signoff/pending`, with r21's figures):
   against thread count is not yet measured.
 - The late change's layout stage (`make eco`: `flow/eco_cones.py` computes the patch of the changed registers' fan-in
   cones from the base and new netlists, `flow/eco_change.tcl` applies, places and routes it) is written but has not
-  run on a routed base database, so its sign-off has not run either; its detailed route of the patched nets faces the
-  same failure as the routed-database repair above. The hand-off views (`make handoff`, `make
+  run on a routed base database, so its sign-off has not run either. It does not extract, and its kept nets now lose
+  their guides before its detailed route, as in the routed-database repair above. The hand-off views (`make handoff`, `make
   views`) were built end to end only on a copy of a placed database, to test the steps; no routed views exist yet.
   Release 1.0 is not declared.
 - Two mutants survive the testbench, within the sign-off bars, and no test can catch either, because neither changes
@@ -146,7 +160,7 @@ The test command is `make ci`. The targets are listed below.
 | Command | What it does |
 |---|---|
 | `make ci` | Three parts side by side: sign-off lock, design, testbench, mutants and coverage; the flow through placement, early sign-off on the placed database, the floorplan check and its failing case; the late change's lock, design and testbench |
-| `make synth`, `make floorplan`, `make place` | Flow stages; a stage reruns when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make final` | Flow stages; a stage reruns when the content of its inputs or of the stage before it changes. `route` is global and detailed routing (its result kept as `5_2_route_drt.odb`); `repair` is the extraction, the repair on the routed database and its detailed route (`MSP_ROUTE_ECO = 0` skips them), then fill |
 | `make` | Every stage to GDS and the hand-off views |
 | `make signoff` | Every stage, the whole sign-off run, the floorplan check, the scan shift and reset simulations and the own measurements, each with its failing case, and the layout pictures |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order and timing reports of both revisions in `build/handoff/`, from their routed databases |
