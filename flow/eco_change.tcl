@@ -425,6 +425,11 @@ for {set attempt 1} {1} {incr attempt} {
         error "no net on $cell/$pin, named by the router"
     }
     set net [$iterm getNet]
+    # A net already without wires and with its guides would be routed the
+    # same way again, so the route would stop at the same pin.
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
+        error "no access point on $cell/$pin, whose net [$net getName] was already being routed"
+    }
     utl::warn FLW 605 "No access point on $cell/$pin, routing [$net getName] again."
     if {[llength [$net getGuides]] == 0 && [dict exists $eco_saved_guides [$net getName]]} {
         foreach guide [dict get $eco_saved_guides [$net getName]] {
