@@ -118,8 +118,10 @@ start of pass 2), then:
    [INFO DRT-0165] Start pin access.
 
 The second detailed route in the same session read the design again and
-redid pin access for every instance, with no crash; it was stopped by the
-end of the session before its first pass ended. So the repair stage has not
+redid pin access for every instance, with no crash. It read 11,251 guides
+against 11,206 the first time: ``scan_en_0_558`` was a net that kept its
+wires (its 45 guides were given back), which is the case the router's stop
+describes. Its first pass had started when the session's end stopped it. So the repair stage has not
 yet given a routed layout, and nothing of r23 has been signed off.
 
 What it costs and what is next
