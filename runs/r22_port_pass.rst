@@ -1,5 +1,5 @@
 r22: the tree's port pass reading each candidate net at its nearest pin
-======================================================================
+=======================================================================
 
 Commit ``9cd6879`` changed one thing against r21 in the stages up to global
 route: the tree's port pass (``flow/cts_ports.tcl``) reads a candidate
