@@ -89,12 +89,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hold_cells.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_ports.tcl
 
-# The flow's own repair after global routing stays off: its hold pass
-# stalled at -13 ps on u_regs/read_hold_q, adding a buffer an iteration with
-# no gain, with timing not set up as sign-off's (run r12). flow/eco.tcl has a
-# global-route stage (::eco_stage global_route) with timing set up as
-# sign-off sets it, but on a copy of r21's global routes its repair_design
-# stopped with EST-0104, so no stage sources it yet.
+# The stock repair after global routing stays off: its hold pass stalled at
+# -13 ps on u_regs/read_hold_q, adding a buffer an iteration with no gain,
+# with timing not set up as sign-off's (run r12). The repair of flow/eco.tcl
+# runs there instead, from grt_ports.tcl (the POST hook), with timing set up
+# as sign-off sets it (run r24; MSP_GRT_ECO = 0 leaves it out).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The detailed router left one violation from its eighth pass on and ran 20

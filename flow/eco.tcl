@@ -1,22 +1,26 @@
 # ============================================================================
-# eco.tcl              Timing repair on the routed database
+# eco.tcl              Timing repair on global routes and on the routed database
 # ============================================================================
 
-# Meant to be sourced after detailed routing (POST_DETAIL_ROUTE_TCL), in the
-# session that holds the routed database and its global routes. The routed
-# wires are extracted, timing is set up as sign-off sets it, hold and setup
-# are repaired at both corners, and only the nets whose pins changed or moved
-# are routed again.
+# Sourced in two places, each in a session that holds the database and its
+# global routes. flow/grt_ports.tcl sources it after global routing
+# (::eco_stage global_route): timing on the global routes' parasitics, set
+# up as sign-off sets it, setup and hold repaired with margins for what
+# detailed routing adds, and the changes routed globally. flow/route_eco.tcl
+# sources it on the routed database, in a session of its own: timing on the
+# routed wires' extraction (flow/route_rcx.tcl), the same repairs, and a new
+# detailed route (of every net, or of the changed nets only; see
+# MSP_ECO_ROUTE_MODE below).
 #
-# flow/route_eco.tcl sources it as the detailed route's POST hook, inside a
-# procedure of the flow's: the settings that the procedures below read are
-# therefore declared global. The repair ran on a copy of the r14 routed
-# database (runs r15, r17), outside the hook.
+# Both callers source it inside a procedure of the flow's, so the settings
+# that the procedures below read are declared global.
 #
-# Set MSP_ECO = 0 to leave the routed database as the router wrote it.
+# Set MSP_ECO = 0 to leave out both repairs, and
+# MSP_GRT_ECO = 0 (read by grt_ports.tcl) to leave out only the one on global
+# routes.
 
 if { [info exists ::env(MSP_ECO)] && !$::env(MSP_ECO) } {
-  utl::info FLW 501 "Routed-database repair skipped (MSP_ECO = 0)."
+  utl::info FLW 501 "Repair of flow/eco.tcl skipped (MSP_ECO = 0)."
   return
 }
 
@@ -164,14 +168,22 @@ proc eco_hold_patch { block cell margin rounds } {
       if { [llength $points] < 2 } {
         continue
       }
-      set load [get_property [lindex $points 1] pin]
-      if { [sta::is_clock $load] || [$load is_top_level_port] } {
-        continue
+      # The cell delays every path through its load, so the load must have
+      # the setup slack, not only the failing endpoint: on r22's global
+      # routes a cell at pf_ready's port buffer, for the hold of
+      # u_feedback/skid_valid_q, took setup at u_feedback/pf_data[28] to
+      # -86.0 ps (run r24). Where the first load lacks it, the endpoint's
+      # own pin is taken.
+      foreach load [list [get_property [lindex $points 1] pin] [get_property $path endpoint]] {
+        if { [sta::is_clock $load] || [$load is_top_level_port] } {
+          continue
+        }
+        if { [get_property $load slack_max] < $::eco_patch_setup } {
+          continue
+        }
+        dict set loads [get_full_name $load] 1
+        break
       }
-      if { [get_property [get_property $path endpoint] slack_max] < $::eco_patch_setup } {
-        continue
-      }
-      dict set loads [get_full_name $load] 1
     }
     if { [dict size $loads] == 0 } {
       break
@@ -224,14 +236,23 @@ global_route -start_incremental
 source $::env(MSP_FLOW_DIR)/route_ports.tcl
 route_ports
 
-# On global routes, the estimator stops on the cells that the port taps add
-# and remove (EST-0104, inconsistent parasitics state): the taps are placed
-# and routed globally first, and the estimate is made again.
-if { $eco_stage eq "global_route" } {
+# On global routes, the estimator keeps each net that an edit outside the
+# resizer touched (the port taps here, the hold patch below) in a set of
+# invalid parasitics, and the resizer's next command stops on it with
+# EST-0104 (inconsistent parasitics state; a copy of r22's global routes,
+# run r24). An estimate on global routes leaves that set as it is, and only
+# the placement estimate empties it, so each such edit is legalized and
+# routed globally, and both estimates are made, the global routes' last. The
+# resizer's own commands route what they change themselves, so on global
+# routes they run outside an incremental round of the router's.
+proc eco_grt_settle { } {
   detailed_placement
   global_route -end_incremental
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
-  global_route -start_incremental
+}
+if { $eco_stage eq "global_route" } {
+  eco_grt_settle
 }
 
 # The SDC holds scan_en by case analysis, so no repair has seen the slew of
@@ -241,26 +262,55 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
-eco_report "After hold repair"
+proc eco_repair_hold { } {
+  global eco_setup_margin eco_hold_margin eco_stage eco_delay_cell eco_patch_rounds
+  set block [ord::get_db_block]
+  repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+  eco_report "After hold repair"
 
-# The patch reads paths only after a report has searched the design again,
-# because openroad crashed (signal 11) in a path read straight after the
-# resizer.
-eco_hold_patch $block $eco_delay_cell 0 $eco_patch_rounds
-eco_report "After hold patch"
+  # The patch reads paths only after a report has searched the design again,
+  # because openroad crashed (signal 11) in a path read straight after the
+  # resizer.
+  if { $eco_stage eq "global_route" } {
+    global_route -start_incremental
+  }
+  eco_hold_patch $block $eco_delay_cell 0 $eco_patch_rounds
+  if { $eco_stage eq "global_route" } {
+    eco_grt_settle
+  }
+  eco_report "After hold patch"
+}
 
-repair_timing -setup -setup_margin $eco_setup_margin -hold_margin 0 -repair_tns 100 -verbose
-eco_report "After setup repair"
+proc eco_repair_setup { } {
+  global eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -hold_margin 0 -repair_tns 100 -verbose
+  eco_report "After setup repair"
+}
 
-# The resizer guards setup only against the design's worst slack. While
-# setup missed by 62 ps, its hold buffers on the pf_ready paths took
-# pf_data[10] from +57 to -41 ps of setup, and the setup repair then left
-# pf_data[1] 7 ps short of hold at the fast corner. A second hold round made
-# that -11 ps, so it is not run.
+# On the routed database hold is repaired first. The resizer guards setup
+# only against the design's worst slack. While setup missed by 62 ps, its
+# hold buffers on the pf_ready paths took pf_data[10] from +57 to -41 ps of
+# setup, and the setup repair then left pf_data[1] 7 ps short of hold at the
+# fast corner. A second hold round made that -11 ps, so it is not run.
+#
+# On global routes setup is repaired first: in that order the setup repair
+# took r22's global routes from -78.0 to +7.5 ps but removed buffers that
+# the hold repair had just put in (RSZ-0059, 17 removed), and hold at the
+# fast corner went from +2.5 to -42.3 ps (u_store/valid_q[13]/D, 666 ps in
+# all; run r24). The hold repair after it guards the setup margin.
+if { $eco_stage eq "global_route" } {
+  eco_repair_setup
+  eco_repair_hold
+} else {
+  eco_repair_hold
+  eco_repair_setup
+}
 
 # Cells that the repair left alone keep their places; new and resized cells
 # are legalized around them.
+if { $eco_stage eq "global_route" } {
+  global_route -start_incremental
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -279,6 +329,7 @@ eco_report "Legalized, old parasitics on unchanged nets"
 
 if { $eco_stage eq "global_route" } {
   global_route -end_incremental
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   eco_report "Global route, after repair"
   route_ports 0
@@ -335,31 +386,83 @@ if { [file exists $drc_report] } {
     }
   }
 }
-global_route -end_incremental
-
-# In a fresh session the detailed router routes every net that has guides,
-# wired or not: on r21's layout it laid new wires over the old ones of all
-# 144,000 nets (1.7 million violations a third into its first pass). A net
-# that keeps its wires therefore loses its guides, and the router takes it as
-# a fixed neighbour.
-# Their guides are kept aside, for a net that the router later needs to
-# route again (DRT-1231 below).
-set kept 0
-set ::eco_saved_guides [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    set saved {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-        [$box xMax] [$box yMax] [$guide isCongested]]
+# Nets that an earlier route of the same repair stopped on with DRT-1231
+# (MSP_ECO_ROUTE_AGAIN, a list of net names) lose their wires here and keep
+# their guides, so that the router takes them from the start: a retry after
+# the stop costs a whole new route of the die (run r23: pin access and three
+# passes, 1 h 40 min on 12 threads).
+if { [info exists ::env(MSP_ECO_ROUTE_AGAIN)] } {
+  foreach name $::env(MSP_ECO_ROUTE_AGAIN) {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "net $name of MSP_ECO_ROUTE_AGAIN is not in the database"
     }
-    dict set ::eco_saved_guides [$net getName] $saved
-    $net clearGuides
-    incr kept
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 509 "Net $name (MSP_ECO_ROUTE_AGAIN) is routed again."
   }
 }
-utl::info FLW 506 "Routed-database repair: guides cleared on $kept nets that keep their wires."
+global_route -end_incremental
+
+# The router then routes, in a fresh session, every net that has guides,
+# wired or not: on r21's layout it laid new wires over the old ones of all
+# 144,000 nets (1.7 million violations a third into its first pass). Two
+# ways out, chosen by MSP_ECO_ROUTE_MODE:
+#
+# all (the default): every signal net loses its wires and keeps its guides,
+#   and the router routes the whole block again from the global routes, as
+#   the first detailed route did. That costs a whole route (1 h 55 min on 12
+#   threads in r21), about what the other way costs anyway in a fresh session.
+# changed: a net that keeps its wires loses its guides, so that the router
+#   routes only the changed nets and takes the others as fixed neighbours.
+#   Its first passes converged on r21's layout (5,599 and 1,418 violations),
+#   but from its third pass, which rips up every net in a window with a
+#   violation, it stopped twice with DRT-1231 on a pin of a kept net
+#   (k1_low_q[4]/SE, then precoder_word_q[88]/SI; run r23), and each retry
+#   below costs a whole new route of the die.
+set route_mode [expr { [info exists ::env(MSP_ECO_ROUTE_MODE)] ? $::env(MSP_ECO_ROUTE_MODE) : "all" }]
+set ::eco_saved_guides [dict create]
+if { $route_mode eq "all" } {
+  set unrouted 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+    if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend unguided [$net getName]
+    }
+  }
+  utl::info FLW 510 "Routed-database repair: wires destroyed on $unrouted nets, all routed again from their guides."
+  if { [llength $unguided] > 0 } {
+    utl::warn FLW 511 "[llength $unguided] nets with two or more pins have no guides, first [lindex $unguided 0]."
+  }
+} elseif { $route_mode eq "changed" } {
+  # The kept nets' guides are kept aside, for a net that the router later
+  # needs to route again (DRT-1231 below).
+  set kept 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      set saved {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] [$guide isCongested]]
+      }
+      dict set ::eco_saved_guides [$net getName] $saved
+      $net clearGuides
+      incr kept
+    }
+  }
+  utl::info FLW 506 "Routed-database repair: guides cleared on $kept nets that keep their wires."
+} else {
+  error "MSP_ECO_ROUTE_MODE is '$route_mode': all or changed"
+}
 
 proc eco_restore_guides { net } {
   if { [llength [$net getGuides]] > 0 || ![dict exists $::eco_saved_guides [$net getName]] } {

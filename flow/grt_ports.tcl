@@ -1,5 +1,6 @@
 # ============================================================================
-# grt_ports.tcl        Port registers balanced again on global routes
+# grt_ports.tcl        Port registers balanced again on global routes, and
+#                      the repair on global routes
 # ============================================================================
 
 # Placement parasitics misjudge the routed tree by up to 25 ps between
@@ -7,3 +8,12 @@
 # checked again on the global routes and moved where they still miss.
 set ::port_parasitics global_routing
 source $::env(MSP_FLOW_DIR)/cts_ports.tcl
+
+# The repair of flow/eco.tcl then runs on the global routes, with timing set
+# up as sign-off sets it and margins for what detailed routing adds, so that
+# the router starts from a layout that meets timing on its global routes.
+# MSP_GRT_ECO = 0 leaves it out.
+if { ![info exists ::env(MSP_GRT_ECO)] || $::env(MSP_GRT_ECO) } {
+  set ::eco_stage global_route
+  source $::env(MSP_FLOW_DIR)/eco.tcl
+}

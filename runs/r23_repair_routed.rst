@@ -136,3 +136,37 @@ costs all of it again. Next: let the retry finish (or destroy the wires of
 ``scan_en_0_558`` before the first route, as the retry does), carry the
 repaired layout through fill and the whole sign-off, and run the stage on
 r22 once r22 is routed in detail.
+
+Trial e6: the stop came back on another kept net
+------------------------------------------------
+
+e6 (commit ``9beb2a8`` plus ``MSP_ECO_ROUTE_AGAIN``, a list of nets that
+lose their wires and keep their guides before the first route) named
+``scan_en_0_558``, so the router took it from the start. Its first pass was
+as before (5,629 violations, 29 min 17 s, peak 44.3 GB); at the start of
+its third pass it stopped on another net that had kept its wires:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_store/precoder_word_q\[88\]/SI does not have access point
+   [WARNING FLW-0505] No access point on u_store/precoder_word_q\[88\]/SI, routing u_store/_00347_ again.
+   [INFO DRT-0165] Start pin access.
+
+The third pass is the first that rips up every net in a window with a
+violation, kept nets too, and a net without guides then has no route box in
+which its pins' access points can lie; the two stops were both on scan pins
+of cells that the repair had not moved. With 1,418 violations left after
+the second pass, more such nets are likely, and each retry costs the whole
+route again. e6 was stopped there (09:38). An earlier start of e6 with
+``MALLOC_ARENA_MAX=4`` (to see whether the router's 36 GB of growth in its
+first pass is allocator arenas) ran its pin access at 725% of CPU with 17%
+system time instead of 1,200%, and was stopped too; it said nothing about
+memory before it was stopped.
+
+The stage now has two modes (``MSP_ECO_ROUTE_MODE``): ``all``, the default,
+destroys the wires of every signal net and keeps every guide, so that the
+router routes the whole block again from the global routes as the first
+detailed route did (the changed nets with their new guides); ``changed`` is
+the mode of e4 to e6. ``all`` costs a whole route, which in a fresh session
+``changed`` costs too. Trial e10 runs ``all`` on r21's routed database.

@@ -160,7 +160,7 @@ The test command is `make ci`. The targets are listed below.
 | Command | What it does |
 |---|---|
 | `make ci` | Three parts side by side: sign-off lock, design, testbench, mutants and coverage; the flow through placement, early sign-off on the placed database, the floorplan check and its failing case; the late change's lock, design and testbench |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make final` | Flow stages; a stage reruns when the content of its inputs or of the stage before it changes. `route` is global and detailed routing (its result kept as `5_2_route_drt.odb`); `repair` is the extraction, the repair on the routed database and its detailed route (`MSP_ROUTE_ECO = 0` skips them), then fill |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make final` | Flow stages; a stage reruns when the content of its inputs or of the stage before it changes. `route` is global routing with the port pass and the repair on the global routes (`MSP_GRT_ECO = 0` skips the repair), then detailed routing (its result kept as `5_2_route_drt.odb`); `repair` is the extraction, the repair on the routed database and its detailed route (`MSP_ROUTE_ECO = 0` skips them; `MSP_ECO_ROUTE_MODE = all`, the default, routes every net again from its guides, `changed` only the changed nets), then fill |
 | `make` | Every stage to GDS and the hand-off views |
 | `make signoff` | Every stage, the whole sign-off run, the floorplan check, the scan shift and reset simulations and the own measurements, each with its failing case, and the layout pictures |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order and timing reports of both revisions in `build/handoff/`, from their routed databases |
