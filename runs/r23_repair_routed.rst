@@ -170,3 +170,84 @@ router routes the whole block again from the global routes as the first
 detailed route did (the changed nets with their new guides); ``changed`` is
 the mode of e4 to e6. ``all`` costs a whole route, which in a fresh session
 ``changed`` costs too. Trial e10 runs ``all`` on r21's routed database.
+
+Trial e10: the repair with every net routed again
+-------------------------------------------------
+
+e10 ran the stage with ``MSP_ECO_ROUTE_MODE = all`` (commit ``c2267b4``'s
+mode; its hold patch placed no cell, so the patch change of that commit
+does not enter) on r21's routed database, 12 threads. The repair was e4's
+to the figure (93 repair_design buffers, 303 hold buffers, 6 port taps, 958
+changed nets); then every net lost its wires and kept its guides:
+
+.. code-block:: text
+
+   [INFO FLW-0510] Routed-database repair: wires destroyed on 143316 nets, all routed again from their guides.
+   pin access            5 min 45 s
+   pass 0                29 min 57 s, 30,981 violations, peak 45.4 GB
+   pass 1                34 min 40 s, 3,894
+   pass 2                18 min 35 s, 2,561
+   pass 3                96;  pass 4: 6;  passes 5 to 20: 1
+   detailed_route        1 h 45 min 46 s, peak 46.6 GB (machine: 48.3 GB used, 9.0 GB in swap, with trial e9 beside it)
+
+No DRT-1231 stop. The one violation left is r21's, at the same place:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:u_store/u_eq3/u_macro net:u_store/fb_rdata\[128\]
+   	bbox = (129.0400, 44.1360) - (129.0640, 44.1840) on Layer M4
+
+so routing that net again from its old guides does not clear it: its cause
+is at the macro's pin edge, and it stays open.
+
+The stage's own report, on the extraction of the new wires (flow timing,
+ps), against its readings before the route:
+
+.. code-block:: text
+
+   Routed, before repair (r21's wires):        slow max -93.5   slow min -17.5   fast min -44.5   tns max -2739.7  tns min -1107.4
+   After setup repair (r21's wires, changed nets unextracted): slow max +0.4  slow min +5.7  fast min +5.0  tns 0 / 0
+   Routed, after repair (new wires extracted): slow max -82.2 at u_engine/block_context[0].unit/_35413_/ENA
+                                               slow min +4.1   fast min -10.8 at u_store/precoder_word_q[113]/SI
+                                               tns max -2377.3  tns min -20.0
+   port registers on the new wires:            mean 581.2 ps, worst u_equalizer/hold_count_q[2] +23.3 ps (window 47.2)
+
+The repair's +0.4 ps was not real. Every repair command in this session
+printed ``EST-0027 no estimated parasitics. Using wire load models``: the
+nets the repair makes or changes have no parasitics once the SPEF of the
+old wires is read, so each buffer it puts on a path reads as if its wires
+cost nothing. The setup repair's gains were measured that way (95
+endpoints); on real wires they mostly vanish (TNS -2739.7 to -2377.3 ps).
+Hold holds better, because the hold buffers' own delay is most of what they
+add. A repair on the routed database therefore needs parasitics for its own
+nets (for instance the global routes' estimate for the changed nets only,
+with the SPEF kept for the rest); that is the next change to this stage.
+The repair on global routes (run r24) does not have this fault, since all
+its nets are estimated the same way.
+
+The layout was carried through fill, final report and GDS (``finish``,
+``gds``) and signed off whole as r23 (below).
+
+Sign-off of r23 (whole run, ``signoff run signoff/msp.toml -j 12 --record``)
+-----------------------------------------------------------------------------
+
+The layout of e10 (fill, final, GDS) with the synthesized netlist of r22
+(identical to r21's), and the pending list of commit ``c2267b4``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL msp (not signed off): 24 passed; failed: slack, electrical; open: routing, clocks
+   setup/func/SS      -0.082215 ns, 99 of 31784 endpoints, 2.377 ns in all (r21: -93.5 ps)
+   hold/func/FF       -0.010847 ns, 3 endpoints (r21: -44.5 ps, 137); hold at SS and TT now passes (r21: -17.5, -26.7 ps)
+   capacitance        passes at every corner (r21: 1 pin)
+   slew/func/SS       51 pins over, worst 0.4434 ns (r21: 179 pins, 0.432 ns)
+   port_skew SS/TT/FF 72.4 / 63.4 / 61.3 ps, 7 / 1 / 1 over (r21: 73.2 / 64.1 / 61.8)
+   clock slew TT      101.66 ps on u_core_reset_sync/rst$_DFF_P_/CLK (unchanged)
+   routing            1 M4 marker at u_eq3 (unchanged)
+   drc, ir, lvs, power, grid, equiv, rtl, bench, gatesim: pass
+
+It failed on the pending rows under which nothing failed any more
+(capacitance, hold at SS and TT); those rows are removed by the commit that
+records r23, and the other rows carry r23's figures. Sign-off has not been
+run again with that list.

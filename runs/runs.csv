@@ -22,3 +22,4 @@ r20,global route of the rebuilt flow and of M2 at 0.50 (flow timing),-0.0645,,-0
 r21,detailed route of the changed flow and whole sign-off (router's layout unrepaired),-0.0935,-2.745,-0.0445,0,60865 unjudged in 129 windows,,,r21_routed.rst
 r22,tree and global route with the port pass reading nearest pins (flow timing),-0.0629,-3.612,-0.0301,0,,,,r22_port_pass.rst
 r23,repair stage on r21's routed database (trials; detailed route not finished),,,,,5599 / 1418 after passes 0 / 1,,,r23_repair_routed.rst
+r23,repair on r21's routed database with every net routed again; whole sign-off,-0.0822,-2.377,-0.0108,0,1 router marker; 60655 unjudged in 129 windows,,,r23_repair_routed.rst
