@@ -61,3 +61,30 @@ removed buffers that the hold repair had put in, and hold at the fast corner
 went from +2.5 to -42.3 ps (``u_store/valid_q[13]/D``). On global routes the
 stage now repairs setup first and hold after it, as the stock flow orders
 them; on the routed database the order stays as r17 and r23 ran it.
+
+Trial e9: the stage in the flow, on r22's tree
+----------------------------------------------
+
+e9 ran the global route step as the flow now runs it (``make route``'s
+first half, ORFS ``do-5_1_grt`` with ``flow/grt_ports.tcl`` as its POST
+hook, commit ``c2267b4``), from r22's ``4_cts.odb``, 3 threads, 1 h 24 min
+(pin access 21 min of it). Its first try (before the hold patch's guard,
+same commit's parent) put one delay cell at the port buffer of pf_ready for
+the hold of ``u_feedback/skid_valid_q`` and took setup to -86.0 ps at
+``u_feedback/pf_data[28]`` (TNS -2,372.9 ps): the patch checked the setup
+slack of the failing endpoint only. The patch now checks the load pin's own
+setup slack and falls back to the endpoint's pin. The second try:
+
+.. code-block:: text
+
+   Global route, before repair:  slow max -62.9  slow min -6.4  fast min -71.6   tns max -3607.1  tns min -8829.8
+   repair_design                 26 slew violations: 47 buffers in 26 nets, 5 resized
+   After setup repair:           slow max +8.2   slow min -61.7 (u_core_reset_sync/u_sync/q, behind a port tap)  fast min -71.7
+   After hold repair:            slow max +8.2   slow min +13.5  fast min -8.5 (u_feedback/skid_valid_q/D)
+   After hold patch:             slow max +6.7   slow min +13.5  fast min +8.1   tns 0 / 0
+   Global route, after repair:   slow max +6.7 at u_feedback/skid_valid_q/D   fast min +8.1   tns max 0.0  tns min 0.0
+
+So r22's global routes meet setup and hold in flow timing with the stage,
+short of the 25 ps setup margin asked for what detailed routing adds (r21
+read 29 ps worse routed). Its database (5_1_grt.odb of e9) has not been
+routed in detail; that, and the sign-off of the result, are next.

@@ -11,6 +11,8 @@ SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, t
 
 ## Status
 
+Latest (this commit's record): the whole sign-off of r23 (r21's routed database with the repair on the routed database and every net routed again, `runs/r23_repair_routed.rst`) gives **SIGNOFF FAIL** (failed: slack, electrical; open: routing, clocks): setup -82.2 ps at SS (99 endpoints), hold -10.8 ps at FF (3 endpoints; SS and TT pass), capacitance passes, signal slew 51 pins over (worst 0.443 ns), port skew 72.4 / 63.4 / 61.3 ps, clock slew 101.66 ps on one pin, one M4 router marker at `u_eq3`; drc, ir, lvs, power and the rest pass. `signoff/pending` carries these figures. The repair on global routes is now in the flow (r24, `runs/r24_grt_repair.rst`): on r22's tree it reads +6.7 ps of setup and +8.1 ps of hold on the global routes (flow timing), not yet routed in detail. The table below still gives r21's figures where r23 did not change them.
+
 The design is **not signed off**. The RTL is frozen. Since r21 the tree's port pass was changed and rebuilt through
 global route (r22), and the repair on the routed database was made to route (r23, trials on r21's routed database; not
 yet complete); neither has been signed off. The last whole sign-off run (r21, 2026-12-22) judged the
