@@ -27,12 +27,10 @@ Supply          0.7 V (TT), sign-off also at SS (0.63 V, 100 C)    The specifica
 Pins            By interface on the four edges (section 5)         The specification, section 9.4
 ==============  =================================================  ========================================
 
-The design is not signed off. The last whole sign-off run (run r21) ended
+The design is not signed off. The last whole sign-off run (run r25) ended
 with the verdict ``SIGNOFF FAIL`` on the router's own layout, not repaired
-after routing, and every item it left open is listed in section 10. The
-verdict was FAIL rather than OPEN only because of pending rows that nothing
-failed under any more and one new pin over its capacitance limit; the list
-now carries each miss of r21. Each measured figure in these notes names the run it comes from.
+after detailed routing, and every item it left open is listed in section
+10. Each measured figure in these notes names the run it comes from.
 The SRAM macros have a typical view only, so every figure that rests on them
 (their power, the static drop and timing on paths to and from the macros) is
 an estimate.
@@ -102,9 +100,9 @@ clock balance. The figures are given below.
 ====================================  ==========================  ========================================  =======
 Figure                                Limit                       Measured                                  Source
 ====================================  ==========================  ========================================  =======
-Mean insertion delay, port registers  None                        0.542 ns at SS (0.667 ns in run r14)      Run r21
-Port-register arrival from the mean   47.2 ps (5% of the period)  73.2 / 64.1 / 61.8 ps at SS / TT / FF     Run r21
-Clock-pin slew at TT                  60 ps                       101.6 ps on 1 pin                         Run r21
+Mean insertion delay, port registers  None                        0.546 ns at SS (0.667 ns in run r14)      Run r25
+Port-register arrival from the mean   47.2 ps (5% of the period)  148.7 / 135.2 / 131.8 ps, SS / TT / FF    Run r25
+Clock-pin slew at TT                  60 ps                       101.5 ps on 3 pins                        Run r25
 ====================================  ==========================  ========================================  =======
 
 The insertion delay counts from the ``clk`` pin driven by the constraints'
@@ -346,45 +344,48 @@ transmitter keeps its last precoder for that block.
 10 Sign-off status
 ==================
 
-The design is not signed off. In run r21 the whole sign-off run judged the
-router's own layout, which the repair on the routed database had not yet
-reached, in the ``func`` and ``shift`` modes at SS, TT and FF. Its verdict
-was ``SIGNOFF FAIL``: the static drop, the grid's DRC rules, function, logic,
-LVS, power and the constraints passed, and the items below stayed open. Each
-is in the sign-off's pending list with the same figure.
+The design is not signed off. In run r25 the whole sign-off run judged the
+router's own layout (the tree of run r22 and the repair on global routes,
+no repair on the routed database) in the ``func`` and ``shift`` modes at
+SS, TT and FF. Its verdict was ``SIGNOFF FAIL``: the static drop (VDD 2.62%,
+VSS 1.99%), DRC in the windows drawn, function, equivalence with the
+synthesized netlist, LVS, power and the constraints passed, and the items
+below stayed open. Each is in the sign-off's pending list with the same
+figure.
 
 Setup, SS, func
-   -93.5 ps (limit 0), 98 of 31,784 endpoints, run r21. The layout had no
-   repair after the router. On the same wires the repair on the routed
-   database reads +0.4 ps; its detailed route had failed twice in run r21,
-   and the causes were found in run r23 (the extraction rewrote the wires it
-   then routed around). Open.
-Hold, SS / TT / FF, both modes
-   -17.5 / -26.7 / -44.5 ps (limit 0), 12 / 23 / 137 endpoints, run r21,
-   unrepaired. The same repair reads +5.7 ps at SS and +5.0 ps at FF. Open.
+   -42.2 ps (limit 0), 33 of 31,784 endpoints, run r25, worst
+   ``issue_tag_d[0][9]`` to ``mac/q_i[5]`` in the engine. The repair on the
+   routed database reads +0.9 ps on the same wires (run r26, flow timing,
+   its route not yet signed off). Open.
+Hold, FF, both modes
+   -9.5 ps (limit 0), 15 endpoints, run r25; SS and TT pass. Open.
 Port-register arrival, SS / TT / FF
-   73.2 / 64.1 / 61.8 ps (limit 47.2), 9 / 3 / 1 of 436 registers over, run
-   r21, worst ``u_store/valid_q[238]``. The tree fed the north-west corner
-   from its south-east quarter over a 130 um net. The repair hangs the three
-   north-west registers on taps of their own (-6.5 ps, flow timing); the
-   tree's port pass now reads each net at its pin nearest the group (run
-   r22, 32.6 ps on global routes). Open.
+   148.7 / 135.2 / 131.8 ps (limit 47.2), run r25, worst
+   ``u_store/valid_q[238]``, the tail of scan chain 5, which drives
+   ``scan_out[5]``. That output is timed against ``clk`` in the functional
+   mode, so its register counts as a port register; it sits behind a clock
+   gate whose branch arrives late. Open.
 Clock-pin slew, TT, both modes
-   101.6 ps (limit 60) on ``u_core_reset_sync/rst$_DFF_P_/CLK``, run r21,
-   at the far end of the same north-west net. Open.
+   101.5 ps (limit 60) on 3 pins, run r25: the core reset synchronizer's
+   last stage shares a buffer with three SRAM clock pins, and two
+   feedback-port registers sit on a net that also drives leaf buffers. Open.
 Pin slew, SS, both modes
-   179 pins over 0.32 ns, worst 0.432 ns, run r21, unrepaired; the repair
-   runs ``repair_design`` on the routed wires with ``scan_en`` free. Open.
+   121 pins over 0.32 ns, worst 0.441 ns, run r25, unrepaired. Open.
 Output capacitance, every corner and mode
-   1 pin over, ``u_engine/scalar/_42385_/Y`` at 25.8 fF (limit 23.04 fF),
-   run r21, unrepaired. Open.
+   1 pin over, ``u_engine/scalar/_42385_/Y`` at 27.2 fF (limit 23.04 fF),
+   run r25, unrepaired. Open.
+Logic against the RTL
+   178 of 15,092 registers not proved equal to the RTL in run r25 with the
+   sign-off's default draw; with another draw (``--seed 2``) the same check
+   passes, and the final netlist is proved equal to the synthesized one.
+   Open, as a fault of the check's draw.
 Router, M4 spacing
-   1 marker: ``fb_rdata[128]`` against a pin shape of ``u_eq3``, left by the
-   router after 20 passes (runs r14 and r21). The repair routes that net
-   again. Open.
+   1 marker: ``fb_rdata[128]`` against the obstruction of ``u_eq3``, whose
+   lower edge lies 12 nm above an M4 track (runs r14, r21, r23, r25). Open.
 
-The DRC check passed in the 129 of 644 windows it drew in run r21, and also
-reported 60,865 markers in 15 rules that it does not judge; these were not
+The DRC check passed in the 129 of 644 windows it drew in run r25, and also
+reported 60,836 markers in rules that it does not judge; these were not
 investigated.
 
 Besides these items, the wrap of the 32-bit status counters at 2^32 is not

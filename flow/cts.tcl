@@ -121,7 +121,25 @@ foreach entry $::sram_clock_pins {
     if { $distance > $buffer_span || $time > $target + 5.0 } {
       continue
     }
-    set cost [expr { abs($target - $time) + 0.2 * $distance }]
+    # An SRAM clock pin is a heavy load at the end of a long wire. On r22's
+    # tree three of them joined the stray buffer of u_core_reset_sync/rst,
+    # whose clock pin then read 101.5 ps of slew at TT against 60 (run r25).
+    # A net that clocks registers, or already an SRAM, costs more, so that
+    # the SRAMs take the tree's inner nets where those are near.
+    set registers 0
+    set macros 0
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if { [$master isBlock] } {
+        incr macros
+      } elseif { [$master isSequential] } {
+        incr registers
+      }
+    }
+    set cost [expr { abs($target - $time) + 0.2 * $distance + ($registers > 0 ? 100.0 : 0.0) + 20.0 * $macros }]
     if { $cost < $best_cost } {
       set best_cost $cost
       set best [list $net $time $distance]

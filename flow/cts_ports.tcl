@@ -213,7 +213,14 @@ utl::info FLW 414 "[dict size $strays] groups of clock sinks more than $stray_di
 # Core registers and the port registers among them
 # ----------------------------------------------------------------------------
 
-set excluded_ports {clk apb_* scan_*}
+# The functional SDC times scan_in[0..7] and scan_out[0..7] against clk
+# (Interface specification, scan), so the heads and tails of the eight core
+# chains are port registers too: sign-off counted 436 port registers where
+# this pass counted 421, and the tail of chain 5, u_store/valid_q[238],
+# arrived 148.7 ps after the mean at SS (run r25). Only the scan enable,
+# which reaches every flop, and the ninth chain, timed against apb_pclk,
+# are left out, with the APB ports and the clock.
+set excluded_ports {clk apb_* scan_en {scan_in\[8\]} {scan_out\[8\]}}
 
 set port_registers [dict create]
 foreach bterm [$block getBTerms] {

@@ -205,6 +205,10 @@ proc eco_hold_patch { block cell margin rounds } {
 
 set block [ord::get_db_block]
 set spef  $::env(RESULTS_DIR)/5_2_route_eco.spef
+set route_mode [expr { [info exists ::env(MSP_ECO_ROUTE_MODE)] ? $::env(MSP_ECO_ROUTE_MODE) : "all" }]
+if { $route_mode ni {all changed} } {
+  error "MSP_ECO_ROUTE_MODE is '$route_mode': all or changed"
+}
 
 if { $eco_stage eq "global_route" } {
   estimate_parasitics -global_routing
@@ -218,6 +222,13 @@ if { $eco_stage eq "global_route" } {
     error "no extraction of the routed database ($spef): flow/route_rcx.tcl writes it in a session of its own"
   }
   eco_constrain $spef
+  # With only the SPEF read, the estimator has no source of parasitics, so
+  # every net that a repair changed lost its routed values and was timed by
+  # wire load (EST-0027, no wire at all here): r23's repair read +0.4 ps of
+  # setup and its layout -82.2 ps at sign-off. In mode all (see
+  # MSP_ECO_ROUTE_MODE below) the source is set to the detailed routes after
+  # the port pass: unchanged nets keep the extraction, and each net that the
+  # resizer changes is routed globally and estimated on that route.
   eco_report "Routed, before repair"
 }
 
@@ -229,12 +240,44 @@ remove_fillers
 set nets_before  [eco_net_signatures $block]
 set cells_before [eco_cell_signatures $block]
 
-global_route -start_incremental
+# How the routed-database repair times the nets it changes
+# (MSP_ECO_CHANGED_RC). With only the SPEF read the estimator has no source
+# of parasitics, so each net that a repair changed was timed by wire load,
+# with no wire at all (EST-0027): r23's repair read +0.4 ps of setup and its
+# layout -82.2 ps at sign-off. With placement (the default) the estimator's
+# source is set to placement once the port pass has made its own edits, so
+# that each changed net gets a Steiner estimate on the flow's layer values
+# and unchanged nets keep the extraction (run r26: the hold repair then
+# started from the same -56.5 ps as without it and put 257 buffers in, not
+# 303). The resizer then runs outside any incremental round of the global
+# router (inside one, the setup repair stopped with GRT-0703, r26), so the
+# changed nets get no guides of their own: the block is routed globally
+# again before the detailed route, which needs MSP_ECO_ROUTE_MODE = all.
+# A source of global routes was tried too (r26) and put the global routes'
+# estimates on every net, so it is not offered. none keeps the wire-load
+# timing of r23.
+set eco_changed_rc [expr { [info exists ::env(MSP_ECO_CHANGED_RC)] ? $::env(MSP_ECO_CHANGED_RC) : "placement" }]
+if { $eco_changed_rc ni {none placement} } {
+  error "MSP_ECO_CHANGED_RC is '$eco_changed_rc': none or placement"
+}
+set eco_routed_rc [expr { $eco_stage eq "routed" && $eco_changed_rc eq "placement" }]
+if { $eco_routed_rc && $route_mode ne "all" } {
+  error "MSP_ECO_CHANGED_RC = placement needs MSP_ECO_ROUTE_MODE = all"
+}
 
 # Port registers that the routed wires put outside their window are hung on a
 # nearer clock net first, so that the repairs below see their new arrival.
+# The estimator's source is set only after them: from then on it keeps each
+# net that an edit outside the resizer touches, and the resizer's next
+# command stops on it with EST-0104 (r24, r26).
 source $::env(MSP_FLOW_DIR)/route_ports.tcl
-route_ports
+if { $eco_routed_rc } {
+  route_ports
+  est::set_parasitics_src placement
+} else {
+  global_route -start_incremental
+  route_ports
+}
 
 # On global routes, the estimator keeps each net that an edit outside the
 # resizer touched (the port taps here, the hold patch below) in a set of
@@ -261,12 +304,16 @@ if { $eco_stage eq "global_route" } {
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
+eco_report "After repair_design"
 
-proc eco_repair_hold { } {
+proc eco_repair_hold { { patch 1 } } {
   global eco_setup_margin eco_hold_margin eco_stage eco_delay_cell eco_patch_rounds
   set block [ord::get_db_block]
   repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
   eco_report "After hold repair"
+  if { !$patch } {
+    return
+  }
 
   # The patch reads paths only after a report has searched the design again,
   # because openroad crashed (signal 11) in a path read straight after the
@@ -301,9 +348,17 @@ proc eco_repair_setup { } {
 if { $eco_stage eq "global_route" } {
   eco_repair_setup
   eco_repair_hold
-} else {
+} elseif { !$eco_routed_rc } {
   eco_repair_hold
   eco_repair_setup
+} else {
+  # With changed nets estimated, the hold patch, an edit outside the
+  # resizer, comes last, since the resizer's next command would stop on the
+  # nets it touched (EST-0104). It checks each load's setup slack itself.
+  eco_repair_hold 0
+  eco_repair_setup
+  eco_hold_patch $block $eco_delay_cell 0 $eco_patch_rounds
+  eco_report "After hold patch"
 }
 
 # Cells that the repair left alone keep their places; new and resized cells
@@ -403,7 +458,19 @@ if { [info exists ::env(MSP_ECO_ROUTE_AGAIN)] } {
     utl::info FLW 509 "Net $name (MSP_ECO_ROUTE_AGAIN) is routed again."
   }
 }
-global_route -end_incremental
+if { $eco_routed_rc } {
+  # The repair ran outside an incremental round, so the whole block is
+  # routed globally again, with every wire gone, as the flow's global route
+  # step does (2 min on r21's layout, no overflow; r26).
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  global_route -end_incremental
+}
 
 # The router then routes, in a fresh session, every net that has guides,
 # wired or not: on r21's layout it laid new wires over the old ones of all
@@ -421,7 +488,6 @@ global_route -end_incremental
 #   violation, it stopped twice with DRT-1231 on a pin of a kept net
 #   (k1_low_q[4]/SE, then precoder_word_q[88]/SI; run r23), and each retry
 #   below costs a whole new route of the die.
-set route_mode [expr { [info exists ::env(MSP_ECO_ROUTE_MODE)] ? $::env(MSP_ECO_ROUTE_MODE) : "all" }]
 set ::eco_saved_guides [dict create]
 if { $route_mode eq "all" } {
   set unrouted 0

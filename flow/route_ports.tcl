@@ -105,7 +105,9 @@ proc route_ports { { apply 1 } } {
   set port_registers [dict create]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if { [string match clk $name] || [string match apb_* $name] || [string match scan_* $name]
+    # The heads and tails of the eight core scan chains are port registers
+    # too (cts_ports.tcl has the finding, run r25).
+    if { [string match clk $name] || [string match apb_* $name] || $name in {scan_en scan_in[8] scan_out[8]}
          || [$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND} } {
       continue
     }

@@ -24,3 +24,4 @@ r22,tree and global route with the port pass reading nearest pins (flow timing),
 r23,repair stage on r21's routed database (trials; detailed route not finished),,,,,5599 / 1418 after passes 0 / 1,,,r23_repair_routed.rst
 r23,repair on r21's routed database with every net routed again; whole sign-off,-0.0822,-2.377,-0.0108,0,1 router marker; 60655 unjudged in 129 windows,,,r23_repair_routed.rst
 r24,repair on global routes in the flow; r22 tree (flow timing),0.0067,0.000,0.0081,0,,,,r24_grt_repair.rst
+r25,detailed route of r22 tree after the repair on global routes; whole sign-off,-0.0422,-0.655,-0.0095,0,1 router marker; 60836 unjudged in 129 windows,18571.9,56.58,r25_routed.rst
