@@ -364,8 +364,8 @@ Port-register arrival, SS / TT / FF
    148.7 / 135.2 / 131.8 ps (limit 47.2), run r25, worst
    ``u_store/valid_q[238]``, the tail of scan chain 5, which drives
    ``scan_out[5]``. That output is timed against ``clk`` in the functional
-   mode, so its register counts as a port register; it sits behind a clock
-   gate whose branch arrives late. Open.
+   mode, so its register counts as a port register, and the flow's port
+   passes had left it out; they count it now. Open.
 Clock-pin slew, TT, both modes
    101.5 ps (limit 60) on 3 pins, run r25: the core reset synchronizer's
    last stage shares a buffer with three SRAM clock pins, and two

@@ -80,12 +80,11 @@ pass and the pass on routed wires left every ``scan_*`` port out (421).
 Its clock arrives 148.7 ps after the mean at SS. The flow now takes the
 heads and tails of the eight core chains in (``flow/cts_ports.tcl``,
 ``flow/route_ports.tcl``; only ``scan_en`` and the ninth chain, timed
-against ``apb_pclk``, stay out): the pass on r25's routed wires then counts
-437 registers and reads valid_q[238] at +163.5 ps, but cannot move it,
-since it sits behind a clock gate whose nets all arrive late there. A chain
-that ends on a gated register is the cause; the next step is to end each
-core chain on a free register of its port group (``flow/scan/stitch.tcl``),
-which needs a new placement.
+against ``apb_pclk``, stay out). On r25's routed wires the pass then counts
+437 registers, reads valid_q[238] at +163.5 ps, and hangs it on
+``clknet_leaf_6_clk``, 74.8 um away, at -8.0 ps by its reading (r26's
+repair; the register is not behind a clock gate). Routed and signed off, that
+is still to be seen.
 
 Clock-pin slew. ``u_core_reset_sync/rst$_DFF_P_`` (101.5 ps) has its own
 stray buffer from the tree's pass, and the SRAM pass then hung three SRAM
@@ -124,5 +123,6 @@ What r25 decided
   (49 ps).
 - Hold, slew and capacitance misses after the router are small and are
   the routed-database repair's work (r26).
-- Port skew and clock slew come from the scan chains' ends and the SRAM
-  pass: both are tree- and placement-stage fixes.
+- Port skew comes from a scan chain's tail that the flow's port passes did
+  not count (fixed in the passes, on the routed wires in r26); clock slew
+  from the SRAM pass (a tree-stage fix, not yet built).

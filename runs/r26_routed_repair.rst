@@ -76,11 +76,13 @@ On r25's routed database
 ------------------------
 
 The stage then ran on r25's routed database and its extraction (12 threads),
-with the port passes counting the core scan ports (``runs/r25_routed.rst``):
+with the port passes counting the core scan ports (``runs/r25_routed.rst``;
+the summary line gives the worst register before the moves):
 
 .. code-block:: text
 
    Routed, before repair:   slow max -42.2   fast min -9.5    tns -655.3 / -45.9
+   [INFO FLW-0523] Port register u_store/valid_q\[238\] +163.5 ps from the mean, moved from clknet_leaf_28_clk_regs to clknet_leaf_6_clk, -8.0 ps expected, 74.8 um away.
    [INFO FLW-0524] Port registers on routed wires: mean 584.6 ps, 437 registers, worst u_store/valid_q\[238\] +163.5 ps, 4 moved, 8 on new taps.
    [INFO RSZ-0038] Inserted 75 buffers in 50 nets.        (repair_design, scan enable case lifted)
    [INFO RSZ-0032] Inserted 56 hold buffers.

@@ -82,9 +82,8 @@ Open (each with its row in `signoff/pending`):
 - Hold at FF (-9.5 ps), signal slew (121 pins) and the one capacitance pin, all on r25's unrepaired layout: the
   repair on the routed database closed the last two classes in r23.
 - Port-register skew (148.7 ps): the tail of scan chain 5 drives a port that the functional SDC times against
-  `clk`, and the flow's port passes left the scan ports out; they take them in now, but that register sits behind a
-  clock gate whose nets arrive late, so the chains must end on free port registers (`flow/scan/stitch.tcl`, a new
-  placement).
+  `clk`, and the flow's port passes left the scan ports out. They take them in now: on r25's routed wires the pass
+  hangs that register on a leaf 74.8 um away, at -8.0 ps by its reading (r26, not yet routed and signed off).
 - Clock-pin slew (101.5 ps on 3 pins): the SRAM pass hung three SRAM clock pins on the stray buffer of the core reset
   synchronizer; the pass now avoids nets that clock registers (`flow/cts.tcl`), not yet built. Two feedback-port
   registers on a net that also drives five leaf buffers are not yet diagnosed.
