@@ -405,6 +405,24 @@ for { set pass 1 } { $pass <= $port_passes } { incr pass } {
       if { [dict exists $feeds [$net getName]] } {
         continue
       }
+      # Free registers join leaf nets only. A net that feeds clock buffers is
+      # built for their loads and runs far: on r25 the group of
+      # u_feedback/pf_valid and skid_valid_q joined one (net1394, five leaf
+      # buffers) and read 87.7 and 82.2 ps of clock-pin slew at TT against
+      # 60 ps.
+      if { $kind ne "gate" } {
+        set inner 0
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if { [$load isInputSignal] && ![$master isSequential] && ![$master isBlock] } {
+            set inner 1
+            break
+          }
+        }
+        if { $inner } {
+          continue
+        }
+      }
       # The arrival is read at the net's pin nearest the group: a net that a
       # repeater carries across the die arrives at its far end some 70 ps
       # after its driver (r21), where the driver's own arrival or the mean of

@@ -93,7 +93,12 @@ pass (``flow/cts.tcl``) now charges a net that clocks registers 100 ps, and
 20 ps for each SRAM already on it, so that the SRAMs take inner nets of the
 tree. This changes the tree and is not yet built. The other two pins,
 ``u_feedback/pf_valid`` and ``skid_valid_q`` (87.7 and 82.2 ps), are on
-``net1394``, which also drives five leaf buffers; its cause is not yet read.
+``net1394``, an inner net of the tree that also drives five leaf buffers:
+the tree's port pass, run again on the global routes (trial e9 of r24,
+``[INFO FLW-0412] pass 1: free 9,1 (2 port registers) +50 ps from the mean,
+moved to net1394, +6 ps expected, 3 um away``), hung them there. The pass now
+hangs free registers on leaf nets only (``flow/cts_ports.tcl``); not yet
+built.
 
 rtl. The final netlist is proved equal to the synthesized one (``equiv``,
 6 of 6), and the synthesized netlist is the one of r21 and r23 (same

@@ -85,8 +85,9 @@ Open (each with its row in `signoff/pending`):
   `clk`, and the flow's port passes left the scan ports out. They take them in now: on r25's routed wires the pass
   hangs that register on a leaf 74.8 um away, at -8.0 ps by its reading (r26, not yet routed and signed off).
 - Clock-pin slew (101.5 ps on 3 pins): the SRAM pass hung three SRAM clock pins on the stray buffer of the core reset
-  synchronizer; the pass now avoids nets that clock registers (`flow/cts.tcl`), not yet built. Two feedback-port
-  registers on a net that also drives five leaf buffers are not yet diagnosed.
+  synchronizer, and the port pass on the global routes hung two feedback-port registers on an inner tree net (five
+  leaf buffers). The SRAM pass now avoids nets that clock registers and the port pass takes leaf nets only for free
+  registers (`flow/cts.tcl`, `flow/cts_ports.tcl`), not yet built.
 - `rtl` fails on r25 with the default draw (178 registers not proved, one reported as differing) and passes on the
   same files with `--seed 2`; `equiv` proves the final netlist equal to the synthesized one. Its pending row is a
   `tool:` row: the check's outcome depends on its draw.
