@@ -369,7 +369,8 @@ Port-register arrival, SS / TT / FF
 Clock-pin slew, TT, both modes
    101.5 ps (limit 60) on 3 pins, run r25: the core reset synchronizer's
    last stage shares a buffer with three SRAM clock pins, and two
-   feedback-port registers sit on a net that also drives leaf buffers. Open.
+   feedback-port registers sit on an inner tree net that also drives leaf
+   buffers. Open.
 Pin slew, SS, both modes
    121 pins over 0.32 ns, worst 0.441 ns, run r25, unrepaired. Open.
 Output capacitance, every corner and mode
