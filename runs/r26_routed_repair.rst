@@ -89,8 +89,21 @@ the summary line gives the worst register before the moves):
    After setup repair:      slow max +0.9   tns 0 / 0      (34 endpoints; 3 removed, 2 inserted, 9 resized)
    [INFO FLW-0503] Routed-database repair: 309 nets to route again.
 
-Its detailed route of the whole block was started at 19:45; its result is
-recorded below when it is in.
+Legalized, the repair read +0.9 ps of setup at SS
+(``u_engine/block_context[0].unit/mac/q_i[13]``), +10.3 ps of hold at SS and
++5.5 ps at FF, no negative slack (flow timing: extraction on unchanged nets,
+Steiner estimates on the changed ones). The block was then routed globally
+again and its detailed route started (12 threads):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 30087.     (pass 0)
+   [INFO DRT-0199]   Number of violations = 3662.      (pass 1)
+       Completing 60% with 2863 violations.          (pass 2, 21:29)
+
+The session ended before the route did, so this repaired layout has no
+sign-off yet; ``make repair`` runs the same stage from r25's routed
+database.
 
 The late change on r23's layout (trial e12)
 -------------------------------------------

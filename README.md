@@ -78,7 +78,9 @@ Open (each with its row in `signoff/pending`):
   routes cost 49 ps against its 25 ps margin. The repair on the routed database is the next step: it timed the nets
   it changed by wire load (EST-0027), which made r23's +0.4 ps a -82.2 ps layout. It now gives them the estimator's
   Steiner estimate, with the extraction kept on every other net (`MSP_ECO_CHANGED_RC`, r26 trials in
-  `runs/r26_routed_repair.rst`), and routes the block globally again before the detailed route.
+  `runs/r26_routed_repair.rst`), and routes the block globally again before the detailed route. On r25's routed
+  database it reads +0.9 ps of setup and +5.5 ps of hold at FF (flow timing, r26); its detailed route was in its
+  third pass (2,863 violations) when the session ended, so no repaired layout is signed off.
 - Hold at FF (-9.5 ps), signal slew (121 pins) and the one capacitance pin, all on r25's unrepaired layout: the
   repair on the routed database closed the last two classes in r23.
 - Port-register skew (148.7 ps): the tail of scan chain 5 drives a port that the functional SDC times against
