@@ -143,13 +143,13 @@ HANDOFF_GDS_msp     ?= $(RESULTS)/6_final.gds
 HANDOFF_ODB_msp_eco ?= $(call signoff_file,signoff/msp_eco.toml,odb)
 HANDOFF_GDS_msp_eco ?= $(call signoff_file,signoff/msp_eco.toml,gds)
 
-# The flow's libraries at each corner: cells of both threshold flavours, and
+# The flow's libraries at each corner: cells of the three threshold flavours, and
 # the SRAMs' typical views at every corner. The sequential cells are read
 # from copies made below.
 HANDOFF_MACRO_LIBS := $(HANDOFF_KIT)/lib/NLDM/fakeram_256x128.lib $(HANDOFF_KIT)/lib/NLDM/fakeram_256x64.lib
-HANDOFF_SEQ_LIBS   := $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,LVT RVT, \
+HANDOFF_SEQ_LIBS   := $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,LVT RVT SLVT, \
                         $(HANDOFF)/libs/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
-handoff_libs        = $(foreach vt,LVT RVT, \
+handoff_libs        = $(foreach vt,LVT RVT SLVT, \
                         $(foreach name,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 \
                                        OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120, \
                           $(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_$(name).lib.gz) \
@@ -371,7 +371,7 @@ measure-cases:
 GATE         := $(MEASURE)/gate
 POWER_LAYOUT ?= $(RESULTS)/6_final.odb
 POWER_SDC    ?= $(POWER_LAYOUT:.odb=.sdc)
-TT_CELL_LIBS := $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*)
+TT_CELL_LIBS := $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib* $(ASAP7)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
 TT_LIBS      := $(TT_CELL_LIBS) $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ASAP7)/lib/NLDM/fakeram_256x64.lib
 GATE_CUTS    := $(GATE)/idle_start.saif $(GATE)/idle_end.saif $(GATE)/workload_start.saif $(GATE)/workload_end.saif
 

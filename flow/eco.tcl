@@ -26,7 +26,7 @@ if { [info exists ::env(MSP_ECO)] && !$::env(MSP_ECO) } {
 
 source $::env(MSP_FLOW_DIR)/hold_cells.tcl
 
-global eco_hold_margin eco_setup_margin eco_delay_cell eco_patch_rounds eco_patch_setup eco_stage
+global eco_hold_margin eco_setup_margin eco_hold_guard eco_delay_cell eco_patch_rounds eco_patch_setup eco_stage
 
 # The same repair runs after global routing (grt_ports.tcl sets ::eco_stage
 # to global_route), on the global router's parasitics and with margins for
@@ -45,9 +45,18 @@ set eco_stage [expr { [info exists ::eco_stage] ? $::eco_stage : "routed" }]
 # has 7 ps of setup and 8 ps of hold), so the repair refuses them.
 set eco_hold_margin  [expr {[info exists ::env(MSP_ECO_HOLD_MARGIN)] ? $::env(MSP_ECO_HOLD_MARGIN) : 5}]
 set eco_setup_margin [expr {[info exists ::env(MSP_ECO_SETUP_MARGIN)] ? $::env(MSP_ECO_SETUP_MARGIN) : 0}]
+# The hold repair guards its own setup margin, which is the setup repair's
+# on the routed database.
+set eco_hold_guard   $eco_setup_margin
+# On global routes the margins cover what the detailed routes cost: r25
+# read setup 49 ps and hold 17.6 ps (at FF) worse at sign-off than its
+# repair had read on the global routes (+6.7 and +8.1 ps), against margins
+# of 25 and 10 ps. The hold repair keeps guarding 25 ps of setup, so that
+# paths tight in both stay repairable for hold.
 if { $eco_stage eq "global_route" } {
-  set eco_hold_margin  [expr {[info exists ::env(MSP_GRT_HOLD_MARGIN)] ? $::env(MSP_GRT_HOLD_MARGIN) : 10}]
-  set eco_setup_margin [expr {[info exists ::env(MSP_GRT_SETUP_MARGIN)] ? $::env(MSP_GRT_SETUP_MARGIN) : 25}]
+  set eco_hold_margin  [expr {[info exists ::env(MSP_GRT_HOLD_MARGIN)] ? $::env(MSP_GRT_HOLD_MARGIN) : 20}]
+  set eco_setup_margin [expr {[info exists ::env(MSP_GRT_SETUP_MARGIN)] ? $::env(MSP_GRT_SETUP_MARGIN) : 50}]
+  set eco_hold_guard   [expr {[info exists ::env(MSP_GRT_HOLD_GUARD)] ? $::env(MSP_GRT_HOLD_GUARD) : 25}]
 }
 set eco_delay_cell   [expr {[info exists ::env(MSP_ECO_DELAY_CELL)] ? $::env(MSP_ECO_DELAY_CELL) : "HB4xp67_ASAP7_75t_R"}]
 set eco_patch_rounds [expr {[info exists ::env(MSP_ECO_PATCH_ROUNDS)] ? $::env(MSP_ECO_PATCH_ROUNDS) : 3}]
@@ -307,9 +316,9 @@ set_case_analysis 0 [get_ports scan_en]
 eco_report "After repair_design"
 
 proc eco_repair_hold { { patch 1 } } {
-  global eco_setup_margin eco_hold_margin eco_stage eco_delay_cell eco_patch_rounds
+  global eco_hold_guard eco_hold_margin eco_stage eco_delay_cell eco_patch_rounds
   set block [ord::get_db_block]
-  repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+  repair_timing -hold -setup_margin $eco_hold_guard -hold_margin $eco_hold_margin -verbose
   eco_report "After hold repair"
   if { !$patch } {
     return
@@ -328,9 +337,45 @@ proc eco_repair_hold { { patch 1 } } {
   eco_report "After hold patch"
 }
 
+# SLVT cells are on the flow's don't-use list (flow/synth.mk) everywhere
+# but here: the setup repair may swap a cell on a failing path to SLVT, and
+# no other repair, buffer or hold cell takes it. The share is measured by
+# make vt-share against the specification's 35%.
 proc eco_repair_setup { } {
   global eco_setup_margin
+  # The SLVT twins of cells that the flow bars for other reasons
+  # (fractional drives, clock gates, DFFHQx4) stay barred. flow/hold_cells.tcl
+  # takes the fractional drives off the session's list, so they are named.
+  set barred [concat {*x1p*_ASAP7* *xp*_ASAP7*} \
+                [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]]
+  set slvt {}
+  foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    set keep 1
+    foreach pattern $barred {
+      if { [string match $pattern $name] } {
+        set keep 0
+        break
+      }
+    }
+    if { $keep } {
+      lappend slvt $cell
+    }
+  }
+  if { [llength $slvt] == 0 } {
+    utl::error FLW 512 "No SLVT cells are loaded for the setup repair."
+  }
+  utl::info FLW 514 "Setup repair: [llength $slvt] SLVT library cells freed."
+  unset_dont_use $slvt
   repair_timing -setup -setup_margin $eco_setup_margin -hold_margin 0 -repair_tns 100 -verbose
+  set_dont_use $slvt
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match *_ASAP7_75t_SL [[$inst getMaster] getName]] } {
+      incr count
+    }
+  }
+  utl::info FLW 513 "Setup repair: $count SLVT cells in the design."
   eco_report "After setup repair"
 }
 

@@ -233,6 +233,15 @@ def place_on_track(inst, x, y, orient):
 channels = []
 
 
+# Two macros stacked in a column stand one M4 pitch apart. Abutted, the
+# lower one's first read-data pin (rd_out[0], 48 nm below its flipped top
+# edge) faced the upper one's M4 obstruction at 48 nm, where wide metal
+# wants 72 nm: the router's one marker in r14, r21, r23 and r25
+# (u_store/fb_rdata[128] at u_fb1 under u_eq3). One pitch makes it 96 nm
+# and keeps the pins on their tracks.
+STACK_GAP = um(m4_pitch)
+
+
 def place_row(row, x, y_base, flush_top):
     for index, (side, column) in enumerate(row):
         y = y_base
@@ -243,7 +252,7 @@ def place_row(row, x, y_base, flush_top):
                 y -= height
             place_on_track(inst, x, y, ORIENT[side])
             if not flush_top:
-                y += height
+                y += height + STACK_GAP
         x += macro_width
         if index + 1 < len(row) and (side == "east" or row[index + 1][0] == "west"):
             channels.append((x, x + CHANNEL))
