@@ -96,8 +96,11 @@ and 147,000.
 The first full synthesis of the block at two rotators, with the flow's own
 settings, gives 157,844 cells (144,874 without buffers and ties), 19,633 flops
 and 221 clock gates, with about 19,400 um2 of cell area. That synthesis also
-offered SLVT cells (24.1% of them), which the flow no longer does, so the
-layouts hold LVT and RVT cells only.
+offered SLVT cells (24.1% of them), which synthesis no longer does. SLVT
+cells are in the libraries of every later stage but barred from every repair
+except the setup repairs on global routes and on the routed database
+(``flow/eco.tcl``), which may swap a cell on a failing path to SLVT; the
+share is measured on the final layout by ``make vt-share``.
 The sign-off size check allows 150,000 synthesized cells (1.5 times its setting
 of 100,000), so two rotators pass with little room.
 
@@ -807,7 +810,8 @@ staggered, so that each leaves a corner free for logic and pins.
 Row         Contents, west to east                                         Width (um)
 ==========  =============================================================  ==========
 South-west  EQ0 and EQ1, EQ2 and FB0 as facing pairs, then EQ3 stacked on  about 145
-            FB1 with its own channel, flush with the south and west edges
+            FB1 (one M4 pitch, 48 nm, apart) with its own channel, flush
+            with the south and west edges
 North-east  CS0 and CS1, CS2 and PS0, PS1 and PS2 as facing pairs, flush   about 165
             with the north and east edges
 ==========  =============================================================  ==========
@@ -820,6 +824,11 @@ puts the clock and address pins at the mouth. An R0 or MY macro in the north
 row would put its clock pin at the closed end of the channel, 84 um from the
 mouth, which gives about 130 ps of slew against the 60 ps limit. The channels
 hold only capture and address registers, clock buffers and hold buffers.
+
+EQ3 stands one M4 pitch (48 nm) above FB1. Abutted, FB1's first read-data pin,
+48 nm below its flipped top edge, faced EQ3's M4 obstruction, which covers the
+whole macro and so counts as wide metal, at 48 nm against the 72 nm that the
+M4 spacing table asks: the router's one marker in runs r14, r21, r23 and r25.
 
 9.3 Regions
 -----------

@@ -310,6 +310,14 @@ if { $eco_stage eq "global_route" } {
 # The SDC holds scan_en by case analysis, so no repair has seen the slew of
 # its buffer tree (flow/scan/stitch.tcl). It is repaired here with the case
 # lifted.
+# On global routes slew and capacitance are repaired with margins, since
+# r25's detailed routes left 121 pins up to 0.441 ns against 0.32 (38%
+# over) and one output at 27.2 fF against 23.04 (18% over) after a repair
+# here without them.
+if { $eco_stage eq "global_route" } {
+  set ::env(SLEW_MARGIN) [expr {[info exists ::env(MSP_GRT_SLEW_MARGIN)] ? $::env(MSP_GRT_SLEW_MARGIN) : 20}]
+  set ::env(CAP_MARGIN)  [expr {[info exists ::env(MSP_GRT_CAP_MARGIN)] ? $::env(MSP_GRT_CAP_MARGIN) : 20}]
+}
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
