@@ -382,8 +382,11 @@ Logic against the RTL
    passes, and the final netlist is proved equal to the synthesized one.
    Open, as a fault of the check's draw.
 Router, M4 spacing
-   1 marker: ``fb_rdata[128]`` against the obstruction of ``u_eq3``, whose
-   lower edge lies 12 nm above an M4 track (runs r14, r21, r23, r25). Open.
+   1 marker: ``fb_rdata[128]`` against the obstruction of ``u_eq3`` (runs
+   r14, r21, r23, r25), at the access to ``u_fb1``'s pin ``rd_out[0]``, which
+   lay 48 nm from ``u_eq3``'s edge while the two macros abutted. The
+   floorplan now leaves one M4 pitch between them; not yet routed to
+   sign-off. Open.
 
 The DRC check passed in the 129 of 644 windows it drew in run r25, and also
 reported 60,836 markers in rules that it does not judge; these were not

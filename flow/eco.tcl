@@ -169,6 +169,12 @@ proc eco_hold_patch { block cell margin rounds } {
     set ::eco_patch_count 0
   }
   for {set round 1} {$round <= $rounds} {incr round} {
+    # The paths are read only after a report has searched the design again:
+    # read straight after the last round's insertions, a path's points
+    # stopped openroad on an assertion (Path::prevArc, signal 6, run r27).
+    if { $round > 1 } {
+      eco_report "Before hold patch round $round"
+    }
     # An insertion frees the path objects, so the loads are collected first.
     set loads {}
     foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin - 0.001}] \
