@@ -6,6 +6,7 @@
 # a placement that meets the period. Hold waits for the tree.
 estimate_parasitics -placement
 repair_timing_helper -setup
+source $::env(MSP_FLOW_DIR)/channel_clear.tcl
 detailed_placement
 optimize_mirroring
 utl::info FLW 301 "Placement violations after repair [check_placement -verbose]."
