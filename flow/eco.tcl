@@ -169,9 +169,11 @@ proc eco_hold_patch { block cell margin rounds } {
     set ::eco_patch_count 0
   }
   for {set round 1} {$round <= $rounds} {incr round} {
-    # The paths are read only after a report has searched the design again:
-    # read straight after the last round's insertions, a path's points
-    # stopped openroad on an assertion (Path::prevArc, signal 6, run r27).
+    # After a round's insertions a path's points can't be read: openroad
+    # stopped in PathExpanded::expand on round 2, on an assertion in
+    # Path::prevArc (signal 6) and, with a report searching the design
+    # again in between, on signal 11 (run r27). So later rounds take only
+    # each path's endpoint, whose reading did not fail there.
     if { $round > 1 } {
       eco_report "Before hold patch round $round"
     }
@@ -179,9 +181,14 @@ proc eco_hold_patch { block cell margin rounds } {
     set loads {}
     foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin - 0.001}] \
                     -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
-      set points [get_property $path points]
-      if { [llength $points] < 2 } {
-        continue
+      if { $round == 1 } {
+        set points [get_property $path points]
+        if { [llength $points] < 2 } {
+          continue
+        }
+        set candidates [list [get_property [lindex $points 1] pin] [get_property $path endpoint]]
+      } else {
+        set candidates [list [get_property $path endpoint]]
       }
       # The cell delays every path through its load, so the load must have
       # the setup slack, not only the failing endpoint: on r22's global
@@ -189,7 +196,7 @@ proc eco_hold_patch { block cell margin rounds } {
       # u_feedback/skid_valid_q, took setup at u_feedback/pf_data[28] to
       # -86.0 ps (run r24). Where the first load lacks it, the endpoint's
       # own pin is taken.
-      foreach load [list [get_property [lindex $points 1] pin] [get_property $path endpoint]] {
+      foreach load $candidates {
         if { [sta::is_clock $load] || [$load is_top_level_port] } {
           continue
         }
