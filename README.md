@@ -19,6 +19,13 @@ with no repair on the routed database; sign-off configuration and pending list o
 **SIGNOFF FAIL** (failed: rtl, electrical; open: routing, slack, clocks; 23 checks pass). `signoff/pending` carries
 r25's figures as of this commit; sign-off has not been run again with that list.
 
+The flow of this commit differs from r25's, and no layout of it is routed yet (run r27, `runs/r27_slvt_grt.rst`,
+judged at global route only): SLVT cells are free to the setup repairs alone; the repair on global routes carries
+margins for what r25's detailed routes cost (setup 50 ps, hold 20 ps, slew and capacitance 20%); `u_eq3` stands one
+M4 pitch above `u_fb1`, which removes the cause of the router's marker; logic cells are kept out of the macro
+channels at placement; and the tree's passes changed after r25 (`flow/cts.tcl`, `flow/cts_ports.tcl`) are built. On r27's global routes the setup
+repair reached +47.9 ps at SS with 2,017 SLVT cells (about 1.4%), and the hold repair then left +26.7 ps of setup.
+
 The table gives each target of the specification against r25's sign-off, with r23's (`runs/r23_repair_routed.rst`,
 r21's layout repaired on the routed database) where it helps to compare.
 
@@ -39,7 +46,7 @@ r21's layout repaired on the routed database) where it helps to compare.
 | Output capacitance | Liberty's limits | **1 pin**, `u_engine/scalar/_42385_/Y` 27.2 fF against 23.04 | r23 pass | sign-off `electrical` |
 | Signal slew at SS | 0.32 ns | **0.441 ns**, 121 pins over | r23 51 pins | sign-off `electrical` |
 | Logic against the RTL | proved equal | **fail** with the default draw: 178 of 15,092 registers not proved (1 reported as differing, 177 without a partner); with `--seed 2` the same check passes (23 of 47,163 points on random cycles); final netlist proved equal to the synthesized one | r23 pass | sign-off `rtl`, `equiv` |
-| SLVT share | 35% of cells or less | 0% | | r14, `make vt-share` |
+| SLVT share | 35% of cells or less | 0% | r27 global routes: 2,017 SLVT cells (about 1.4%), not a final layout | r14, `make vt-share` |
 | Signal layers | M1 to M7 | M2 to M7; **1 router marker** (M4 spacing under `u_eq3`) | r14, r21, r23 the same | sign-off `routing` |
 | DRC | clean | passes in the 129 windows drawn of 644 (60,836 markers in rules the sign-off does not judge) | | sign-off `drc` |
 | LVS | every pin on its net | passes (metal traced to the cells' pins; the kit has no LVS deck) | | sign-off `lvs` |
@@ -75,7 +82,8 @@ Closed:
 
 Open (each with its row in `signoff/pending`):
 - Setup at SS, -42.2 ps (r25). The repair on global routes reads +6.7 ps on r25's global routes, and the detailed
-  routes cost 49 ps against its 25 ps margin. The repair on the routed database is the next step: it timed the nets
+  routes cost 49 ps against its 25 ps margin. With SLVT free to the setup repair and a 50 ps margin, r27's global
+  routes read +47.9 ps after the setup repair and +26.7 ps after the hold repair (flow timing; not routed). The repair on the routed database is the next step: it timed the nets
   it changed by wire load (EST-0027), which made r23's +0.4 ps a -82.2 ps layout. It now gives them the estimator's
   Steiner estimate, with the extraction kept on every other net (`MSP_ECO_CHANGED_RC`, r26 trials in
   `runs/r26_routed_repair.rst`), and routes the block globally again before the detailed route. On r25's routed
@@ -93,13 +101,16 @@ Open (each with its row in `signoff/pending`):
 - `rtl` fails on r25 with the default draw (178 registers not proved, one reported as differing) and passes on the
   same files with `--seed 2`; `equiv` proves the final netlist equal to the synthesized one. Its pending row is a
   `tool:` row: the check's outcome depends on its draw.
-- The router's one M4 spacing marker under `u_eq3`: the macro's lower edge sits 12 nm above an M4 track, so the next
-  track leaves 48 nm to its obstruction (r25); a floorplan fix (macro edges on whole track positions) is not yet made.
+- The router's one M4 spacing marker under `u_eq3` (r14 to r25): it is the access to `u_fb1`'s pin `rd_out[0]`, 48 nm
+  below the edge on which `u_eq3` stood abutted, where the M4 spacing table wants 72 nm from the macro's
+  obstruction (r27's record; r25's record had blamed the track offset). The floorplan now leaves one M4 pitch between
+  the two macros (96 nm); not yet routed.
 - The load on M2 at pin access (two thirds of the router's first-pass violations); the router takes 2 h on 12
   threads with a 46.1 GB peak (r25); memory against thread count is not measured.
 - A scan_en change is not timed by sign-off: both modes hold it constant, and timing it across the two clocks
   would need a bound beyond the one-period limit on `set_max_delay` (r19).
-- SLVT is not yet used for setup.
+- SLVT is used by the setup repairs only (r27: 2,017 cells on global routes); its share on a final layout (`make
+  vt-share`, limit 35%) and the idle power with it (`make idle-power`) are not yet measured.
 - The late change's layout stage (`make eco`) computes a patch of 5 cells added, 11 removed and 45 pins reconnected on
   r23's layout (`flow/eco_cones.py`), and places it; its detailed route, in the mode that keeps every other net's
   wires, took 23 min of pin access on 4 threads and reached 10% of its first pass in 7 min at 22 GB before it was
