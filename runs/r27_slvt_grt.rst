@@ -129,8 +129,32 @@ the block's cells; the share is measured by ``make vt-share`` on a final
 layout, not yet built). The hold repair took about 50 minutes for the 5,460
 endpoints under its 20 ps margin and gave back 21 ps of the setup margin
 (+26.7 ps). The worst endpoints it left are the APB read-hold register
-bits ``u_regs/read_hold_q``, where r24 read 7 ps of setup and 8 ps of hold;
-why this repair leaves them was not traced in r27.
+bits ``u_regs/read_hold_q``. A timing run on the tree's database
+(``4_cts.odb``, placement estimates, clocks propagated, 2 threads) shows
+why: their clock comes through the gate ``u_regs/_4378_`` (ICGx1), which
+hangs on ``clock_stray_buffer_7``, a stray-sink buffer of the port pass
+behind the latency chain ``delaybuf_32`` to ``_35``, and arrives at
+453.2 ps at FF, while the launching register of the worst hold path,
+``u_feedback/pending_q[246]``, is clocked at 319.0 ps:
+
+.. code-block:: text
+
+   Startpoint: u_feedback/pending_q[246]   Endpoint: u_regs/read_hold_q[22]   Corner: fast   (min)
+      14.78    0.49  318.97 ^ u_feedback/pending_q[246]/CLK (SDFHx1_ASAP7_75t_L)
+                     429.59   data arrival time
+      12.93   82.95  396.45 ^ clock_stray_buffer_7/Y (BUFx8_ASAP7_75t_L)
+       2.92   19.33  415.78 ^ u_regs/_4378_/GCLK (ICGx1_ASAP7_75t_R)
+                     453.19 ^ u_regs/read_hold_q[22]/CLK (SDFHx1_ASAP7_75t_L)
+                    -11.28   slack (VIOLATED)
+
+Setup from ``clk`` to the same register has 194.0 ps to spare at SS, but
+its ``set_max_delay`` path (943 ps, the crossing's bound) from
+``u_regs/pending_window_sel[0]`` runs through the same read multiplexer of
+the store, which already carries two hold cells on it (``hold3108``,
+``hold3109``), and has 9.4 ps to spare, so a hold cell on the shared
+segment cannot go in under the 25 ps guard. The cause is the capture clock, 134 ps late; the fix belongs in the
+tree (the gate's place behind the latency chain), not in the repair. Not
+yet made.
 
 The crashes. The first run stopped in the hold patch's second round, when
 it read the points of a path after the first round's ``insert_buffer``
