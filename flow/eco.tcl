@@ -59,7 +59,11 @@ if { $eco_stage eq "global_route" } {
   set eco_hold_guard   [expr {[info exists ::env(MSP_GRT_HOLD_GUARD)] ? $::env(MSP_GRT_HOLD_GUARD) : 25}]
 }
 set eco_delay_cell   [expr {[info exists ::env(MSP_ECO_DELAY_CELL)] ? $::env(MSP_ECO_DELAY_CELL) : "HB4xp67_ASAP7_75t_R"}]
-set eco_patch_rounds [expr {[info exists ::env(MSP_ECO_PATCH_ROUNDS)] ? $::env(MSP_ECO_PATCH_ROUNDS) : 3}]
+# One round: after a round's insert_buffer calls, reading the paths that
+# find_timing_paths returns stopped openroad three times in run r27 (points:
+# an assertion in Path::prevArc, then signal 11 with a report in between;
+# endpoint: signal 11). A later round is run only when asked for.
+set eco_patch_rounds [expr {[info exists ::env(MSP_ECO_PATCH_ROUNDS)] ? $::env(MSP_ECO_PATCH_ROUNDS) : 1}]
 
 # A patch cell is put only on a path with this much setup slack (ps), about
 # twice the delay cell's own at the slow corner.
@@ -172,8 +176,9 @@ proc eco_hold_patch { block cell margin rounds } {
     # After a round's insertions a path's points can't be read: openroad
     # stopped in PathExpanded::expand on round 2, on an assertion in
     # Path::prevArc (signal 6) and, with a report searching the design
-    # again in between, on signal 11 (run r27). So later rounds take only
-    # each path's endpoint, whose reading did not fail there.
+    # again in between, on signal 11 (run r27). Later rounds take only each
+    # path's endpoint, but that reading stopped on signal 11 too, so the
+    # flow runs one round (eco_patch_rounds above).
     if { $round > 1 } {
       eco_report "Before hold patch round $round"
     }

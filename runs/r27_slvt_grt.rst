@@ -24,10 +24,10 @@ here at the global-route stage:
   on leaf nets only, the scan ports counted as ports), built for the first
   time.
 
-No detailed route was run: the repair on global routes stopped twice on a
-crash (below), and its third run ends too close to the session's end for a
-two-hour route. So r27 has flow timing on global routes only, and nothing
-of it is signed off.
+No detailed route was run: the repair on global routes stopped on a crash
+in all three of its runs (below), each in its hold patch after 1 h 20 min.
+So r27 has flow timing on global routes only, from the stage's log, no
+saved database past the tree, and nothing of it is signed off.
 
 The router's marker at u_eq3
 ----------------------------
@@ -170,16 +170,17 @@ calls (1 h 21 min in):
 A report that searches the design again before each later round (commit
 ``e69831e``, the cure that had served round 1 after the resizer) did not
 help: the second run printed that report and then stopped in the same
-place on signal 11 (``PathExpanded::expand``). Later rounds now take only
-each path's endpoint, whose reading had not failed (commit ``9559900``).
-Both runs were lost whole, since the stage writes its database only at its
-end.
-
-Third run
----------
-
-Started at commit ``9559900`` from the same tree; its figures are below
-when it ended within the session.
+place on signal 11 (``PathExpanded::expand``). The third run (commit
+``9559900``) read only each path's endpoint in later rounds, and stopped
+on signal 11 in ``sta::Properties::getProperty(sta::PathEnd*, ...)``
+right after the same report. So after ``insert_buffer`` no path object
+that ``find_timing_paths`` returns in that session can be read here. The
+flow now runs one patch round (``MSP_ECO_PATCH_ROUNDS`` = 1 by default).
+Round 1 alone took hold at FF from -16.4 to -9.5 ps (tns -101.0 to
+-33.3 ps; ``u_regs/read_hold_q``, see above). All three runs ended the
+same way up to that point, each after about 1 h 20 min on 12 threads,
+and were lost whole, since the stage writes its database only at its
+end; no run with one round was made.
 
 Not run
 -------

@@ -24,7 +24,9 @@ judged at global route only): SLVT cells are free to the setup repairs alone; th
 margins for what r25's detailed routes cost (setup 50 ps, hold 20 ps, slew and capacitance 20%); `u_eq3` stands one
 M4 pitch above `u_fb1`, which removes the cause of the router's marker; logic cells are kept out of the macro
 channels at placement; and the tree's passes changed after r25 (`flow/cts.tcl`, `flow/cts_ports.tcl`) are built. On r27's global routes the setup
-repair reached +47.9 ps at SS with 2,017 SLVT cells (about 1.4%), and the hold repair then left +26.7 ps of setup.
+repair reached +47.9 ps at SS with 2,017 SLVT cells (about 1.4%), and the hold repair then left +26.7 ps of setup
+and -9.5 ps of hold at FF after one round of the hold patch. Each of r27's three runs of that stage then stopped on an
+openroad crash in the patch's second round, so the flow now runs one round; no run of it with one round was made.
 
 The table gives each target of the specification against r25's sign-off, with r23's (`runs/r23_repair_routed.rst`,
 r21's layout repaired on the routed database) where it helps to compare.
