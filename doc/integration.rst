@@ -19,15 +19,15 @@ The main physical figures are given below.
 Item            Value                                              Source
 ==============  =================================================  ========================================
 Die             273.78 x 228.96 um                                 The specification, section 9.1
-Core            269.46 x 224.64 um, 56.5% utilization when routed  The specification, section 9.1, run r14
-Signal routing  M2 to M7                                           Run r14
+Core            269.46 x 224.64 um, 57.0% utilization when routed  The specification, section 9.1, run r28
+Signal routing  M2 to M7                                           Run r28
 Supply layers   M8 and M9 carry power only                         The specification, section 11
 Supply          0.7 V (TT), sign-off also at SS (0.63 V, 100 C)    The specification, sections 2 and 11.1
                 and FF
 Pins            By interface on the four edges (section 5)         The specification, section 9.4
 ==============  =================================================  ========================================
 
-The design is not signed off. The last whole sign-off run (run r25) ended
+The design is not signed off. The last whole sign-off run (run r28) ended
 with the verdict ``SIGNOFF FAIL`` on the router's own layout, not repaired
 after detailed routing, and every item it left open is listed in section
 10. Each measured figure in these notes names the run it comes from.
@@ -57,9 +57,9 @@ Receive read at a + 1    The equalizer word waits one cycle    The read sees the
                                                                cycle for the end of its commit (a + 4)
 Mixed sets               At most one vector an update (one in  None
                          the 8 updates of the mixed-set run,
-                         run r14)
+                         run r28)
 Block cycle counts       The specification, section 6.4        The same
-Layout                   Routed to GDS (run r14)               Not built yet
+Layout                   Routed to GDS (run r28)               See below
 =======================  ====================================  ==============================================
 
 The two revisions are identical at the ports, in the pins and their order, in
@@ -100,19 +100,19 @@ clock balance. The figures are given below.
 ====================================  ==========================  ========================================  =======
 Figure                                Limit                       Measured                                  Source
 ====================================  ==========================  ========================================  =======
-Mean insertion delay, port registers  None                        0.546 ns at SS (0.667 ns in run r14)      Run r25
-Port-register arrival from the mean   47.2 ps (5% of the period)  148.7 / 135.2 / 131.8 ps, SS / TT / FF    Run r25
-Clock-pin slew at TT                  60 ps                       101.5 ps on 3 pins                        Run r25
+Mean insertion delay, port registers  None                        0.521 ns at SS (0.546 ns in run r25)      Run r28
+Port-register arrival from the mean   47.2 ps (5% of the period)  42.0 / 30.4 / 26.3 ps, SS / TT / FF       Run r28
+Clock-pin slew at TT                  60 ps                       41.2 ps                                   Run r28
 ====================================  ==========================  ========================================  =======
 
 The insertion delay counts from the ``clk`` pin driven by the constraints'
 ``BUFx2`` driving cell, and the clock input itself takes 80 to 114 ps of it
-(run r15). The tree of run r21 was built with larger unit gates and clock
-wires at their routed values; 9 of its 436 port registers read outside the
-window at SS, all from the north-west corner. A later change to the tree's
-port pass brought the worst port group to 32.6 ps on global routes (run r22,
-flow timing, not yet routed in detail). The chip must therefore balance to
-the insertion delay of the final layout, not to these figures.
+(run r15). The tree's port passes hang each group of port registers on the
+tree net that brings it to the mean, at the tree, on the global routes and on
+the routed wires; in run r28 all 436 port registers of ``clk`` read within
+the window at every corner, the worst ``u_equalizer/rx_data_q[101]`` at SS.
+The figures change with each layout, so the chip must balance to the
+insertion delay of the final layout's views (``make handoff``).
 
 4 Resets
 ========
@@ -224,9 +224,9 @@ Every input, the clocks included, is driven in the constraints by a
 5 fF (``set_load``). The block's timing does not hold for a weaker driver or
 a larger load than these.
 
-Note that port paths of run r14 miss hold, because the port registers were
-not yet kept near the mean (section 10). The worst is ``pf_ready``, whose
-capture registers are clocked 103 ps after the mean at FF (run r14).
+In run r28 every port path meets setup and hold at SS, TT and FF in both
+modes, with the port registers within 42.0 ps of their mean arrival at SS
+(section 3).
 
 6 Scan
 ======
@@ -245,7 +245,7 @@ No chain crosses between the clocks, and no chain ends on the first stage of
 a synchronizer. The ASAP7 scan flops (``SDFH*``) have an inverted output (QN)
 only, so a chain may invert its data. The pattern tools must take each
 chain's polarity from the stitched netlist. The project's scan shift
-simulation passed through all nine chains on the layout of run r14.
+simulation passed through all nine chains on the layout of run r28.
 
 ``scan_en`` is driven by the tester and held constant in each mode, at 0 in
 the ``func`` mode and at 1 in the ``shift`` mode, where both clocks run at
@@ -279,18 +279,19 @@ load, at TT and at the period of the constraints.
 ===========================================  ==============================  ==========================
 Figure                                       Value                           Source
 ===========================================  ==============================  ==========================
-Workload power at TT                         95.44 mW (estimate)             Run r14, sign-off
-Standard cells, clock tree included          35.61 mW                        Run r14, sign-off
-SRAM macros, as counted                      59.83 mW (estimate)             Run r14, sign-off
+Workload power at TT                         95.08 mW (estimate)             Run r28, sign-off
+Standard cells, clock tree included          35.25 mW                        Run r28, sign-off
+SRAM macros, as counted                      59.83 mW (estimate)             Run r28, sign-off
 Idle power, cells at TT with the clock tree  12.6% of full load (5.23 of     Run r14, own measurement
                                              41.54 mW), limit 15%
 ===========================================  ==============================  ==========================
 
 The twelve macros' typical views give 2.98 to 2.99 mW each on the workload,
-35.83 mW in all (run r14). The specification allows a further 2.0 mW for each
+35.83 mW in all (run r28, ``sram_power.txt`` of ``make handoff``; 35.83 mW in
+run r14 too). The specification allows a further 2.0 mW for each
 macro (section 11), which sign-off adds to each macro's typical-view power, so
 each macro is counted at about 4.98 mW and the twelve at 59.83 mW. The power
-figure of 95.44 mW includes that allowance (24.0 mW), and the static drop of
+figure of 95.08 mW includes that allowance (24.0 mW), and the static drop of
 section 8 is computed from the same per-macro figures. Both figures therefore
 rest on the typical views and are estimates. The idle figure counts standard
 cells only.
@@ -307,19 +308,22 @@ rail, and now have 27 sites a rail.
 
 The static drop must be at most 3% on each rail (21 mV of 0.7 V), and the
 whole 3% is the block's own. The measured drops are given below, at the
-workload power of run r14 with the macros counted as in section 7.
+workload power of the run named, with the macros counted as in section 7.
 
-=======  ======  ==========================  ============================  ==========================
+=======  ======  ==========================  ============================  ==================================
 Rail     Limit   Grid of run r14             Redesigned grid (run r16)     Redesigned grid, routed
-=======  ======  ==========================  ============================  ==========================
-VSS      3%      6.18%, 43.2 mV (estimate)   2.07%, 14.5 mV (estimate)     1.99% (run r21, sign-off)
-VDD      3%      4.72%, 33.0 mV (estimate)   2.44%, 17.1 mV (estimate)     2.62% (run r21, sign-off)
-=======  ======  ==========================  ============================  ==========================
+=======  ======  ==========================  ============================  ==================================
+VSS      3%      6.18%, 43.2 mV (estimate)   2.07%, 14.5 mV (estimate)     2.86%, 20.0 mV (run r28, sign-off)
+VDD      3%      4.72%, 33.0 mV (estimate)   2.44%, 17.1 mV (estimate)     2.88%, 20.2 mV (run r28, sign-off)
+=======  ======  ==========================  ============================  ==================================
 
 The figures of run r16 were measured on the routed layout of run r14 with its
 grid replaced by the redesigned one. Run r21 routed a layout on the
-redesigned grid, and the sign-off's drop check passed on it at 81 source
-points a rail.
+redesigned grid (VDD 2.62%, VSS 1.99%), and the sign-off's drop check passed
+on it at 81 source points a rail. In run r28 the drop rose to 2.88% and
+2.86%, with the worst points at a clock buffer near (148.7, 57.8) um; the
+margin to the 3% limit is 0.12% of the supply (0.8 mV), so any change of the
+grid, the sites or the power near that point must be checked again.
 
 9 Precoder switch-over
 ======================
@@ -344,52 +348,31 @@ transmitter keeps its last precoder for that block.
 10 Sign-off status
 ==================
 
-The design is not signed off. In run r25 the whole sign-off run judged the
-router's own layout (the tree of run r22 and the repair on global routes,
-no repair on the routed database) in the ``func`` and ``shift`` modes at
-SS, TT and FF. Its verdict was ``SIGNOFF FAIL``: the static drop (VDD 2.62%,
-VSS 1.99%), DRC in the windows drawn, function, equivalence with the
-synthesized netlist, LVS, power and the constraints passed, and the items
-below stayed open. Each is in the sign-off's pending list with the same
-figure.
+The design is not signed off. In run r28 the whole sign-off run judged the
+router's own layout (the repair on global routes with SLVT cells in its
+setup repair, no repair on the routed database) in the ``func`` and
+``shift`` modes at SS, TT and FF. Its verdict was ``SIGNOFF FAIL``: the
+static drop (VDD 2.88%, VSS 2.86%), DRC in the windows drawn, routing (no
+marker), port-register arrival, clock-pin slew, output capacitance,
+function, the logic check against the RTL, equivalence with the synthesized
+netlist, LVS, power and the constraints passed, and the items below stayed
+open. Each is in the sign-off's pending list with the same figure.
 
 Setup, SS, func
-   -42.2 ps (limit 0), 33 of 31,784 endpoints, run r25, worst
-   ``issue_tag_d[0][9]`` to ``mac/q_i[5]`` in the engine. The repair on the
-   routed database reads +0.9 ps on the same wires (run r26, flow timing,
-   its route not yet signed off). Open.
-Hold, FF, both modes
-   -9.5 ps (limit 0), 15 endpoints, run r25; SS and TT pass. Open.
-Port-register arrival, SS / TT / FF
-   148.7 / 135.2 / 131.8 ps (limit 47.2), run r25, worst
-   ``u_store/valid_q[238]``, the tail of scan chain 5, which drives
-   ``scan_out[5]``. That output is timed against ``clk`` in the functional
-   mode, so its register counts as a port register, and the flow's port
-   passes had left it out; they count it now. Open.
-Clock-pin slew, TT, both modes
-   101.5 ps (limit 60) on 3 pins, run r25: the core reset synchronizer's
-   last stage shares a buffer with three SRAM clock pins, and two
-   feedback-port registers sit on an inner tree net that also drives leaf
-   buffers. Open.
-Pin slew, SS, both modes
-   121 pins over 0.32 ns, worst 0.441 ns, run r25, unrepaired. Open.
-Output capacitance, every corner and mode
-   1 pin over, ``u_engine/scalar/_42385_/Y`` at 27.2 fF (limit 23.04 fF),
-   run r25, unrepaired. Open.
-Logic against the RTL
-   178 of 15,092 registers not proved equal to the RTL in run r25 with the
-   sign-off's default draw; with another draw (``--seed 2``) the same check
-   passes, and the final netlist is proved equal to the synthesized one.
-   Open, as a fault of the check's draw.
-Router, M4 spacing
-   1 marker: ``fb_rdata[128]`` against the obstruction of ``u_eq3`` (runs
-   r14, r21, r23, r25), at the access to ``u_fb1``'s pin ``rd_out[0]``, which
-   lay 48 nm from ``u_eq3``'s edge while the two macros abutted. The
-   floorplan now leaves one M4 pitch between them; not yet routed to
-   sign-off. Open.
+   -35.7 ps (limit 0), 4 of 31,784 endpoints, run r28, worst
+   ``issue_tag_d[0][2]`` to ``mac/p_i[5]`` in the engine (run r25: -42.2 ps
+   on 33). No repair on the routed database ran. Open.
+Hold, FF and SS, both modes
+   -7.2 ps at FF on 6 endpoints and -4.4 ps at SS on 2 (limit 0), run r28,
+   all at the APB read-hold register ``u_regs/read_hold_q``; TT passes.
+   Open.
+Pin slew, both modes
+   30 pins over 0.32 ns at SS, worst 0.356 ns in the engine, and 13 at TT
+   and FF, worst 0.376 ns at FF on inputs of leaf clock buffers, run r28.
+   Open.
 
-The DRC check passed in the 129 of 644 windows it drew in run r25, and also
-reported 60,836 markers in rules that it does not judge; these were not
+The DRC check passed in the 129 of 644 windows it drew in run r28, and also
+reported 62,370 markers in 16 rules that it does not judge; these were not
 investigated.
 
 Besides these items, the wrap of the 32-bit status counters at 2^32 is not

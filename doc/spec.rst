@@ -829,6 +829,8 @@ EQ3 stands one M4 pitch (48 nm) above FB1. Abutted, FB1's first read-data pin,
 48 nm below its flipped top edge, faced EQ3's M4 obstruction, which covers the
 whole macro and so counts as wide metal, at 48 nm against the 72 nm that the
 M4 spacing table asks: the router's one marker in runs r14, r21, r23 and r25.
+With the gap the pin lies 96 nm from EQ3, and run r28 routed the block with no
+marker.
 
 9.3 Regions
 -----------

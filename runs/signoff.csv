@@ -7,17 +7,17 @@ msp,bench_idle_start_ns,8731.7
 msp,bench_latency_cycles,22
 msp,bench_mixed_vectors,1
 msp,bench_rotators,1
-msp,cell_area_um2,18571.9
+msp,cell_area_um2,19063.7
 msp,core_area_um2,60531.5
 msp,decomp_budget,3101.2
 msp,die_area_um2,62684.7
 msp,excepted_endpoints,1128
 msp,exceptions,18
-msp,hold_slack_ns,-0.009526
+msp,hold_slack_ns,-0.007248
 msp,max_delays_ns,0.943
 msp,period_ns,0.943
-msp,power_mw,94.6207
-msp,setup_slack_ns,-0.042185
+msp,power_mw,95.0827
+msp,setup_slack_ns,-0.035715
 msp,synth_cells,128397
 msp,timed_endpoints,64030
-msp,wire_length_um,898051
+msp,wire_length_um,906450
