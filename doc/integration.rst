@@ -282,8 +282,8 @@ Figure                                       Value                           Sou
 Workload power at TT                         95.08 mW (estimate)             Run r28, sign-off
 Standard cells, clock tree included          35.25 mW                        Run r28, sign-off
 SRAM macros, as counted                      59.83 mW (estimate)             Run r28, sign-off
-Idle power, cells at TT with the clock tree  12.6% of full load (5.23 of     Run r14, own measurement
-                                             41.54 mW), limit 15%
+Idle power, cells at TT with the clock tree  12.1% of full load (4.99 of     Run r28, own measurement
+                                             41.03 mW), limit 15%
 ===========================================  ==============================  ==========================
 
 The twelve macros' typical views give 2.98 to 2.99 mW each on the workload,

@@ -158,13 +158,15 @@ them, with 62,370 markers in 16 rules that it does not judge. LVS passed
 
 The project's own checks on this layout (``make vt-share
 utilization-final pictures check-floorplan scan-shift scan-shift-case
-reset-xcheck reset-xcheck-case measure-cases``, all passed):
+reset-xcheck reset-xcheck-case measure-cases``, then ``make idle-power
+idle-power-case``; all passed):
 
 .. code-block:: text
 
    vt_share: PASS SLVT 1.3% of 148797 cells, limit 35.0%   (SLVT 1,878, LVT 44,977, RVT 101,942)
    utilization: PASS aspect 1.200; utilization 57.4% with fill and taps
    scan_shift: 9 chains, 15058 flops on chains, 0 off them; all chains pass, and the cut case fails chain 3 only
+   idle_power: PASS idle cell power 12.1% of full load, limit 15.0%   (cells 4.985 of 41.027 mW at TT; r14: 12.6%)
 
 Not run on this layout: the repair on the routed database
 (``MSP_ROUTE_ECO=1``), and the drc check with another ``--seed``.

@@ -51,7 +51,7 @@ previous whole sign-off) where it helps to compare.
 | LVS | every pin on its net | passes (metal traced to the cells' pins; the kit has no LVS deck) | | sign-off `lvs` |
 | Static IR drop | 3% a rail | VDD 2.88%, VSS 2.86% | r25 2.62%, 1.99% | sign-off `ir` |
 | Power at TT, workload | (no limit) | 95.08 mW, SRAMs 59.83 mW (35.83 mW from their typical views and 2.0 mW each allowed) | r25 94.62 mW | sign-off `power`, `make handoff` |
-| Idle power | 15% of sustained-load power | 12.6% (5.23 of 41.54 mW at TT, cells with the tree) | | r14 layout, `make idle-power` |
+| Idle power | 15% of sustained-load power | 12.1% (4.99 of 41.03 mW at TT, cells with the tree, SLVT included) | r14 12.6% | `make idle-power` on r28 |
 
 Note that the cell count is about 2.6 times the specification's estimate. Nearly all of it is the decomposition
 engine (about 95,000 cells at one rotator), which is why `NUM_ROTATORS` is 1. Nothing was cut or padded.
@@ -80,7 +80,7 @@ Closed:
 - The flow through GDS with scan in nine chains, the clock tree with the SRAM clock pins hung ahead of their
   registers, the repair on global routes with SLVT cells free to its setup repair, and the detailed router; the
   project's own checks, each with a case that must fail (scan shift through all nine chains, utilization and
-  outline, SLVT share, idle power, four-state reset).
+  outline, SLVT share, idle power, four-state reset), all passing on r28 (idle power 12.1%, SLVT 1.3%).
 - Classes closed at sign-off on r28: port-register skew, clock-pin slew, output capacitance, router markers (the
   `u_eq3` marker's cause removed: `u_fb1`'s pin `rd_out[0]` lay 48 nm from the abutted `u_eq3`, and the floorplan
   now stands the two one M4 pitch apart), and the logic check against the RTL with the default draw.
@@ -108,7 +108,6 @@ Open (each with its row in `signoff/pending`):
   47.6 GB of the machine's 48.3 GB, r28; other counts not measured).
 - A scan_en change is not timed by sign-off: both modes hold it constant, and timing it across the two clocks
   would need a bound beyond the one-period limit on `set_max_delay` (r19).
-- Idle power with SLVT in the layout: `make idle-power` was not completed on r28; the figure in the table is r14's.
 - The late change's layout and sign-off, and release 1.0: see above.
 - Two mutants survive the testbench, within the sign-off bars, and no test can catch either, because neither changes
   an output of `msp_top`. For the precoder read register's reset in the store port (`rtl/msp_store_port.sv:260`)
