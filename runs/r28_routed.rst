@@ -148,8 +148,13 @@ fed from many words of ``pending_q``, each branch a path of its own.
 
 The 13 pins over the slew limit at TT and FF are the inputs of leaf buffers
 of the ``clk_regs`` branch of the tree (``clkbuf_leaf_29_clk_regs/A`` 0.357
-ns at TT, 0.376 ns at FF, 0.348 ns at SS); why the fast corner reads more
-than the slow one there was not traced.
+ns at TT, 0.376 ns at FF, 0.348 ns at SS). All of them hang on one net,
+``clknet_2_2_0_clk_regs``, which the final netlist shows driven by one
+BUFx24 of the tree and loaded with 14 leaf BUFx24, two stray buffers of the
+port pass (``clock_stray_buffer_11`` and ``_12``, fed from the leaves'
+input net) and two dummy loads of the tree builder. No repair sees clock
+nets, so the tree's own fan-out there stands. Why the fast corner reads
+more than the slow one on this net was not traced.
 
 The DRC check drew 129 of 644 windows (the default draw) and passed in
 them, with 62,370 markers in 16 rules that it does not judge. LVS passed

@@ -102,7 +102,8 @@ Open (each with its row in `signoff/pending`):
   the core mean (r29, `runs/r29_gate_balance.rst`) took these endpoints out of the worst paths but left seven times
   the hold failures on global routes, so it was not adopted.
 - Signal slew: 30 pins over 0.32 ns at SS (worst 0.356 ns in the engine), and 13 at TT and FF on the inputs of
-  leaf clock buffers of the `clk_regs` branch (0.376 ns at FF), not yet diagnosed. No repair on the routed
+  leaf clock buffers of the `clk_regs` branch (0.376 ns at FF), all on one tree net that drives 14 leaf
+  buffers, two stray buffers and two dummy loads. No repair on the routed
   database ran in r28.
 - The drc check with another `--seed`; the route's memory against thread count (at 12 threads the router peaked at
   47.6 GB of the machine's 48.3 GB, r28; other counts not measured).
