@@ -72,8 +72,10 @@ sections 7.3 and 7.4, and what a vector sees in each is in the interface
 specification, section 6.5.
 
 The late change exists as a patch of the store port's commit logic, with its
-own testbench run. No flow stage writes its layout yet, so every layout,
-timing and power figure in these notes is the base revision's.
+own testbench run. On the layout of run r28 its patch is 5 cells added and 13
+removed, with no register added (run r30), but its detailed route has not
+been completed, so every layout, timing and power figure in these notes is
+the base revision's.
 
 3 Clocks
 ========
