@@ -38,15 +38,16 @@ held up to 8.9 GB:
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 1209.     pass 0, 42 min 47 s
-ECO_PASSES
+   pass 1 at 30% after 10 min, 1,171 violations, when the run was stopped
 
 A first pass over the whole die for 20 nets, and 1,209 violations left
 after it, show that the router does not confine itself to the changed nets'
 neighbourhood: it re-checks and re-routes every region. Which of the
 violations lie on the 20 changed nets and which between kept wires was not
 read, because the router writes its violation report only at its end. The
-route was still running when the session ended, so the late change has no
-layout, no GDS and no sign-off; nothing of ``signoff/msp_eco.toml`` beyond
+route was stopped in its second pass, so that the base revision could be
+signed off once more with its new pending list in the time left; the late
+change has no layout, no GDS and no sign-off; nothing of ``signoff/msp_eco.toml`` beyond
 its lock, design and bench (in CI) has run.
 
 What the next attempt needs: the route alone on the machine (it cannot share

@@ -29,4 +29,4 @@ r26,repair on r25 routed database with changed nets estimated (flow timing; deta
 r27,tree and repair on global routes with SLVT in the setup repair (flow timing after hold patch round 1; stage stopped by a crash; no detailed route),0.0267,0.000,-0.0095,0,,,,r27_slvt_grt.rst
 r28,detailed route of the SLVT flow (acb9ed9) after the repair on global routes; whole sign-off,-0.0357,-0.070,-0.0072,0,0 router markers; 62370 unjudged in 129 windows,19063.7,57.02,r28_routed.rst
 r29,trial: every register clock gate balanced to the core mean at the tree (r27 placement; tree stage and global routes without repair; not adopted),-0.0756,-5.379,-0.0515,0,,,,r29_gate_balance.rst
-r30,late change (make eco) on r28 layout: patch 5 added 13 removed; ECO detailed route at 4 threads not finished,,,,,1209 after pass 0,,,r30_eco_on_r28.rst
+r30,late change (make eco) on r28 layout: patch 5 added 13 removed; ECO detailed route at 4 threads stopped in pass 1,,,,,1209 after pass 0,,,r30_eco_on_r28.rst

@@ -59,8 +59,8 @@ engine (about 95,000 cells at one rotator), which is why `NUM_ROTATORS` is 1. No
 The late change (`msp_eco`) passes its bench (16 of 16 items) with no mixed vector (`bench_mixed_vectors` 0, base
 1). Its layout stage (`make eco`) ran on r28's routed database (r30, `runs/r30_eco_on_r28.rst`): 5 cells added
 and 13 removed, placed beside the store port; its detailed route, on 4 threads beside other runs, left 1,209
-violations after its first pass (43 min) and had not finished when the session ended, so the late change has no
-layout and no sign-off, and release 1.0 is not declared.
+violations after its first pass (43 min) and was stopped in its second, so the late change has no layout and no
+sign-off, and release 1.0 is not declared.
 
 CI (`make ci`) ran in 930 s on the landing of commit `acb9ed9`, within the aim of 20 minutes.
 
