@@ -91,8 +91,18 @@ commit ``acb9ed9`` (r25's rows):
 
 ``routing``, ``clocks`` and ``electrical`` failed partly on the pending
 rows themselves: nothing failed any more under r25's rows for the router
-marker, port skew, clock-pin slew and capacitance, and the sign-off asks for
-such rows to be removed. They are removed in ``signoff/pending``. What
+marker, port skew, clock-pin slew, capacitance and the logic check, and the
+sign-off asks for such rows to be removed. They are removed in
+``signoff/pending`` (commit ``dc14da2``, with r28's figures in the other
+rows), and the whole run on the same layout then gave (``-j 14 --record``,
+24 min; the late change's route, r30, was stopped for it):
+
+.. code-block:: text
+
+   SIGNOFF OPEN msp (not signed off): 26 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures as the first run. What
 failed, by class, against r25:
 
 .. code-block:: text

@@ -27,6 +27,6 @@ r24,repair on global routes in the flow; r22 tree (flow timing),0.0067,0.000,0.0
 r25,detailed route of r22 tree after the repair on global routes; whole sign-off,-0.0422,-0.655,-0.0095,0,1 router marker; 60836 unjudged in 129 windows,18571.9,56.58,r25_routed.rst
 r26,repair on r25 routed database with changed nets estimated (flow timing; detailed route stopped in pass 2 by the session end),0.0009,0.000,0.0055,0,,,,r26_routed_repair.rst
 r27,tree and repair on global routes with SLVT in the setup repair (flow timing after hold patch round 1; stage stopped by a crash; no detailed route),0.0267,0.000,-0.0095,0,,,,r27_slvt_grt.rst
-r28,detailed route of the SLVT flow (acb9ed9) after the repair on global routes; whole sign-off,-0.0357,-0.070,-0.0072,0,0 router markers; 62370 unjudged in 129 windows,19063.7,57.02,r28_routed.rst
+r28,detailed route of the SLVT flow (acb9ed9) after the repair on global routes; whole sign-off (SIGNOFF OPEN with the new pending list),-0.0357,-0.070,-0.0072,0,0 router markers; 62370 unjudged in 129 windows,19063.7,57.02,r28_routed.rst
 r29,trial: every register clock gate balanced to the core mean at the tree (r27 placement; tree stage and global routes without repair; not adopted),-0.0756,-5.379,-0.0515,0,,,,r29_gate_balance.rst
 r30,late change (make eco) on r28 layout: patch 5 added 13 removed; ECO detailed route at 4 threads stopped in pass 1,,,,,1209 after pass 0,,,r30_eco_on_r28.rst

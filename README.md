@@ -15,12 +15,13 @@ The design is **not signed off**. The RTL is frozen.
 
 Latest whole sign-off: **r28** (`runs/r28_routed.rst`), the flow of commit `acb9ed9` run from placement to GDS
 at 12 threads (SLVT cells free to the setup repairs, the repair on global routes with margins for the detailed
-routes, one hold patch round, `u_eq3` one M4 pitch above `u_fb1`), with no repair on the routed database; sign-off
-configuration of the same commit. It gives **SIGNOFF FAIL** (failed: routing, slack, clocks, electrical; 24 checks
-pass). The routing and clocks checks, and part of electrical, failed only on r25's pending rows, under which nothing
-failed any more; `signoff/pending` of this commit has those rows removed and r28's figures in the others, and the
-sign-off has not been run again with it. What remains open is setup at SS on four engine paths (-35.7 ps), hold at
-the APB read-hold register (-7.2 ps at FF, -4.4 ps at SS) and signal slew (30 pins at SS, 13 at TT and FF).
+routes, one hold patch round, `u_eq3` one M4 pitch above `u_fb1`), with no repair on the routed database. Its first
+sign-off run, with r25's pending list, gave SIGNOFF FAIL only because nothing failed any more under r25's rows for
+the router marker, port skew, clock-pin slew, capacitance and the logic check. With those rows removed and r28's
+figures in the others (`signoff/pending` of this commit), the whole sign-off run on the same layout gives
+**SIGNOFF OPEN** (26 checks pass; open: slack, electrical). What remains open is setup at SS on four engine paths
+(-35.7 ps), hold at the APB read-hold register (-7.2 ps at FF, -4.4 ps at SS) and signal slew (30 pins at SS, 13
+at TT and FF).
 
 The flow of this commit is the one that made r28. The hand-off views of the base revision (`make handoff-msp`) were
 built from r28's layout; their timing summary reads the same worst slacks as the sign-off.
