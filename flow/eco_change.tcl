@@ -378,26 +378,63 @@ utl::info FLW 604 "ECO routing: [dict size $eco_touched] nets to route again."
 global_route -end_incremental
 
 # In a fresh session the detailed router routes every net that has guides,
-# wired or not, and lays new wires over old ones. A net that keeps its wires
-# therefore loses its guides, and the router takes it as a fixed neighbour.
-# Their guides are kept aside, for a net that the router later needs to
-# route again (DRT-1231 below).
-set kept 0
-set eco_saved_guides [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        set saved {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-                [$box xMax] [$box yMax] [$guide isCongested]]
-        }
-        dict set eco_saved_guides [$net getName] $saved
-        $net clearGuides
-        incr kept
-    }
+# wired or not, and lays new wires over old ones. Two ways to route the
+# patch, chosen by MSP_ECO_LAYOUT_ROUTE:
+#
+# all (the default): every signal net loses its wires and keeps its guides
+#   (the kept nets' guides are the base's own global routes, the changed
+#   nets' those of the incremental round above), and the router routes the
+#   block again from them, as the base's detailed route did. Cells, the
+#   clock tree's cells and sinks and the power grid stay as they are; only
+#   signal and clock wires on M2 to M7 are laid again. The base's own route
+#   of r28's layout this way converged in five passes to no violation.
+# changed: a net that keeps its wires loses its guides, and the router takes
+#   it as a fixed neighbour. On r28's layout (run r30, 4 threads) its first
+#   pass took 43 min over the whole die and left 1,209 violations, and its
+#   second was at 1,171 when it was stopped, so it is not the default.
+set eco_route_mode [expr {[env_var_exists_and_non_empty MSP_ECO_LAYOUT_ROUTE] ? $::env(MSP_ECO_LAYOUT_ROUTE) : "all"}]
+if {$eco_route_mode ni {all changed}} {
+    error "MSP_ECO_LAYOUT_ROUTE is '$eco_route_mode': all or changed"
 }
-utl::info FLW 606 "ECO routing: guides cleared on $kept nets that keep their wires."
+set eco_saved_guides [dict create]
+if {$eco_route_mode eq "all"} {
+    set unrouted 0
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided] > 0} {
+        error "[llength $unguided] nets with two or more pins have no guides, first [lindex $unguided 0]"
+    }
+    utl::info FLW 607 "ECO routing: wires destroyed on $unrouted nets, all routed again from their guides."
+} else {
+    # Their guides are kept aside, for a net that the router later needs to
+    # route again (DRT-1231 below).
+    set kept 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            set saved {}
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                    [$box xMax] [$box yMax] [$guide isCongested]]
+            }
+            dict set eco_saved_guides [$net getName] $saved
+            $net clearGuides
+            incr kept
+        }
+    }
+    utl::info FLW 606 "ECO routing: guides cleared on $kept nets that keep their wires."
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
