@@ -7,51 +7,51 @@ cancellation to 1024-QAM. The block is one flat level, `msp` (top module `msp_to
 SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the plan review in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
-![Routed block, M2 to M7 (run r28)](runs/r28_layout.png)
+![Routed block, M2 to M7 (run r31)](runs/r31_layout.png)
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen.
 
-Latest whole sign-off: **r28** (`runs/r28_routed.rst`), the flow of commit `acb9ed9` run from placement to GDS
-at 12 threads (SLVT cells free to the setup repairs, the repair on global routes with margins for the detailed
-routes, one hold patch round, `u_eq3` one M4 pitch above `u_fb1`), with no repair on the routed database. Its first
-sign-off run, with r25's pending list, gave SIGNOFF FAIL only because nothing failed any more under r25's rows for
-the router marker, port skew, clock-pin slew, capacitance and the logic check. With those rows removed and r28's
-figures in the others (`signoff/pending` of this commit), the whole sign-off run on the same layout gives
-**SIGNOFF OPEN** (26 checks pass; open: slack, electrical). What remains open is setup at SS on four engine paths
-(-35.7 ps), hold at the APB read-hold register (-7.2 ps at FF, -4.4 ps at SS) and signal slew (30 pins at SS, 13
-at TT and FF).
+Latest whole sign-off: **r31** (`runs/r31_routed_repair.rst`): r28's routed layout (the flow of commit `acb9ed9`,
+whose stage inputs this commit keeps) with the repair on the routed database (`make repair`, `MSP_ROUTE_ECO = 1`).
+That repair fixes slew, hold and setup on the extraction of the routed wires, then routes every net again from new
+global routes, at 12 threads. Its whole sign-off run gave SIGNOFF FAIL only on r28's four hold rows, under which
+nothing fails any more. With them removed and r31's figures in the other rows (`signoff/pending` of this commit),
+what is left are listed misses in two classes: slack and electrical. The setup miss at SS is -27.0 ps on 2 engine
+endpoints. Signal slew is over on 31 pins at SS and on 13 at TT and FF: engine pins, and the inputs of leaf clock
+buffers on one tree net whose driver stands 79 to 136 um from its loads. Hold passes at every corner (+2.6 ps at
+FF). The whole run with the new list was not repeated on the base revision. The late change's sign-off (r32,
+below) judges the same classes with the same list.
 
-The flow of this commit is the one that made r28. The hand-off views of the base revision (`make handoff-msp`) were
-built from r28's layout; their timing summary reads the same worst slacks as the sign-off.
+r28 (`runs/r28_routed.rst`, the router's result without that repair) was the previous whole sign-off. The hand-off
+views of the base revision (`make handoff-msp`) were last built from r28's layout.
 
-The table gives each target of the specification against r28's sign-off, with r25's (`runs/r25_routed.rst`, the
-previous whole sign-off) where it helps to compare.
+The table gives each target of the specification against r31's sign-off, with r28's where it helps to compare.
 
-| Target | Limit | Signed-off measurement (r28) | Earlier | Source |
+| Target | Limit | Signed-off measurement (r31) | Earlier | Source |
 |---|---|---|---|---|
 | Throughput | 8 cycles a vector or fewer | 8.000 | | testbench, `+test=workload` |
 | Receive latency | 29 edges or fewer | 22 | | testbench, `+test=workload` |
 | Decomposition, one block | 4,000 cycles or fewer | 3,099 | | testbench, `bench_block_cycles` |
 | Decomposition, sustained x rotators | 8,000 or fewer | 3,101.2 x 1 | | testbench, `bench_decomp_cycles` |
 | Rotators | 1 to 3 | 1 | | CONFIG register, `bench_rotators` |
-| Cells | about 50,000 (estimate) | 128,397 synthesized; 148,797 in the final layout (about 121,000 logic cells, buffers and ties aside) | r25 144,027 | sign-off `size`, `make vt-share` |
-| Outline | 1.2:1 at 53% starting utilization | core 269.46 x 224.64 um, die 62,685 um2; 57.0% routed (cells 19,064 um2 and macros) | | sign-off `goals`, `placement` |
-| Setup at SS, 943 ps | no violation | **-35.7 ps**, 4 endpoints, -0.070 ns | r25 -42.2 ps on 33 | sign-off `slack` |
-| Setup at TT and FF | no violation | pass (+173.9 / +218.9 ps) | | sign-off `slack` |
-| Hold | no violation | **-7.2 ps at FF** (6 endpoints), **-4.4 ps at SS** (2); TT passes | r25 -9.5 ps at FF, SS passed | sign-off `slack` |
-| Port-register skew | 5% of the period (47.2 ps) | pass: 42.0 / 30.4 / 26.3 ps at SS / TT / FF | r25 148.7 / 135.2 / 131.8 ps | sign-off `clocks` |
-| Clock-pin slew at TT | 60 ps | pass: 41.2 ps | r25 101.5 ps on 3 pins | sign-off `clocks` |
-| Output capacitance | Liberty's limits | pass: 15.8 fF worst against 23.04 | r25 1 pin over | sign-off `electrical` |
-| Signal slew | 0.32 ns | **30 pins at SS** (0.356 ns), **13 at TT and FF** (0.357 / 0.376 ns, leaf clock buffer inputs) | r25 121 pins at SS, TT and FF passed | sign-off `electrical` |
-| Logic against the RTL | proved equal | pass with the default draw (15,199 of 15,221 registers proved, 22 of 47,163 points on random cycles); final netlist proved equal to the synthesized one | r25 failed with the default draw | sign-off `rtl`, `equiv` |
-| SLVT share | 35% of cells or less | 1.3% (1,878 of 148,797 cells) | r25 0% | `make vt-share` |
+| Cells | about 50,000 (estimate) | 128,397 synthesized; 148,832 in the final layout (about 121,000 logic cells, buffers and ties aside) | r28 148,797 | sign-off `size`, `make vt-share` |
+| Outline | 1.2:1 at 53% starting utilization | core 269.46 x 224.64 um, die 62,685 um2; 57.4% routed (cells 19,067 um2 and macros) | | sign-off `goals`, `placement` |
+| Setup at SS, 943 ps | no violation | **-27.0 ps**, 2 endpoints, -0.034 ns | r28 -35.7 ps on 4 | sign-off `slack` |
+| Setup at TT and FF | no violation | pass (+176.0 / +214.8 ps) | | sign-off `slack` |
+| Hold | no violation | pass: +7.8 / +11.5 / +2.6 ps at SS / TT / FF | r28 -7.2 ps at FF, -4.4 ps at SS | sign-off `slack` |
+| Port-register skew | 5% of the period (47.2 ps) | pass: 35.8 / 24.4 / 19.7 ps at SS / TT / FF | r28 42.0 / 30.4 / 26.3 ps | sign-off `clocks` |
+| Clock-pin slew at TT | 60 ps | pass: 56.3 ps | r28 41.2 ps | sign-off `clocks` |
+| Output capacitance | Liberty's limits | pass | r25 1 pin over | sign-off `electrical` |
+| Signal slew | 0.32 ns | **31 pins at SS** (0.360 ns), **13 at TT and FF** (0.360 / 0.379 ns, leaf clock buffer inputs) | r28 30 pins at SS (0.356 ns), 13 at TT and FF | sign-off `electrical` |
+| Logic against the RTL | proved equal | pass with the default draw; final netlist proved equal to the synthesized one | r25 failed with the default draw | sign-off `rtl`, `equiv` |
+| SLVT share | 35% of cells or less | 1.3% of 148,832 cells (1,879 SLVT by the repair's count) | r28 1.3% (1,878) | `make vt-share` on r31 |
 | Signal layers | M1 to M7 | M2 to M7; no router marker | r14 to r25: 1 marker under `u_eq3` | sign-off `routing` |
-| DRC | clean | passes in the 129 windows drawn of 644 (62,370 markers in rules the sign-off does not judge) | | sign-off `drc` |
+| DRC | clean | passes in the 129 windows drawn of 644 (61,792 markers in rules the sign-off does not judge) | | sign-off `drc` |
 | LVS | every pin on its net | passes (metal traced to the cells' pins; the kit has no LVS deck) | | sign-off `lvs` |
-| Static IR drop | 3% a rail | VDD 2.88%, VSS 2.86% | r25 2.62%, 1.99% | sign-off `ir` |
-| Power at TT, workload | (no limit) | 95.08 mW, SRAMs 59.83 mW (35.83 mW from their typical views and 2.0 mW each allowed) | r25 94.62 mW | sign-off `power`, `make handoff` |
+| Static IR drop | 3% a rail | VDD 2.92%, VSS 2.89% | r28 2.88%, 2.86% | sign-off `ir` |
+| Power at TT, workload | (no limit) | 95.09 mW, SRAMs 59.83 mW (35.83 mW from their typical views and 2.0 mW each allowed) | r28 95.08 mW | sign-off `power`, `make handoff` |
 | Idle power | 15% of sustained-load power | 12.1% (4.99 of 41.03 mW at TT, cells with the tree, SLVT included) | r14 12.6% | `make idle-power` on r28 |
 
 Note that the cell count is about 2.6 times the specification's estimate. Nearly all of it is the decomposition
@@ -78,13 +78,15 @@ Closed:
   and on the routed netlist (`gatesim`, r28).
 - RTL freeze at `NUM_ROTATORS` = 1, with the outline fixed from the frozen netlist: core 269.46 x 224.64 um, die
   273.78 x 228.96 um, 53.0% starting utilization at 1.2:1 (derivation in the specification, section 9.1).
-- The power grid from a drop budget (specification, section 11; r16) and its bump sites: static drop VDD 2.88%,
-  VSS 2.86% (r28); the grid's DRC rules clean.
+- The power grid from a drop budget (specification, section 11; r16) and its bump sites: static drop VDD 2.92%,
+  VSS 2.89% (r31); the grid's DRC rules clean.
 - The flow through GDS with scan in nine chains, the clock tree with the SRAM clock pins hung ahead of their
   registers, the repair on global routes with SLVT cells free to its setup repair, and the detailed router; the
   project's own checks, each with a case that must fail (scan shift through all nine chains, utilization and
   outline, SLVT share, idle power, four-state reset), all passing on r28 (idle power 12.1%, SLVT 1.3%).
-- Classes closed at sign-off on r28: port-register skew, clock-pin slew, output capacitance, router markers (the
+- Hold at every corner, closed at sign-off on r31 (+2.6 ps at FF) by the repair on the routed database, whose hold
+  repair on the extraction of the routed wires put 25 buffers on the APB read-hold register's paths.
+- Classes closed at sign-off on r28 and still closed on r31: port-register skew, clock-pin slew, output capacitance, router markers (the
   `u_eq3` marker's cause removed: `u_fb1`'s pin `rd_out[0]` lay 48 nm from the abutted `u_eq3`, and the floorplan
   now stands the two one M4 pitch apart), and the logic check against the RTL with the default draw.
 - The route fits one session: 1 h 14 min at 12 threads with no marker left (r25: 2 h, its passes 4 to 20 spent on
@@ -93,21 +95,16 @@ Closed:
   netlist, SPEF, SDC of both modes, pin order by query, timing reports and the SRAM power figures used.
 
 Open (each with its row in `signoff/pending`):
-- Setup at SS, -35.7 ps on four engine paths from the context's issue tags to the multiplier's inputs (r28). The
-  repair on global routes left +26.4 ps against its 50 ps margin; the detailed routes cost at least 62 ps on the
-  worst path. The repair on the routed database (`make repair`, `MSP_ROUTE_ECO = 1`) is the next step: on r25's
-  routed database it read +0.9 ps of setup and +5.5 ps of hold at FF (flow timing, r26); it has not been run on
-  r28.
-- Hold at the APB read-hold register `u_regs/read_hold_q`: -7.2 ps at FF on 6 endpoints, -4.4 ps at SS on 2 (r28).
-  Its capture clock comes late through u_regs' clock gate, and the crossing's max-delay path through the store's
-  shared read multiplexer leaves no setup for a hold cell on the shared segment (r27). The hold patch takes one
-  failing path an endpoint, while each endpoint is fed from many words. Balancing every register clock gate to
-  the core mean (r29, `runs/r29_gate_balance.rst`) took these endpoints out of the worst paths but left seven times
-  the hold failures on global routes, so it was not adopted.
-- Signal slew: 30 pins over 0.32 ns at SS (worst 0.356 ns in the engine), and 13 at TT and FF on the inputs of
-  leaf clock buffers of the `clk_regs` branch (0.376 ns at FF), all on one tree net that drives 14 leaf
-  buffers, two stray buffers and two dummy loads. No repair on the routed
-  database ran in r28.
+- Setup at SS, -27.0 ps on 2 engine endpoints (r31; r28 -35.7 ps on 4). The repair on the routed database took
+  r28's four misses to +11.7 ps in flow timing with three resizes; routing the whole block again then cost the path
+  to `flag[0]` about 39 ps (a `NAND2x1` driving 24.6 fF). The flow's extraction of the result reads the same -27.0
+  ps as sign-off.
+- Signal slew: 31 pins over 0.32 ns at SS (worst 0.360 ns in the engine), which the routed-database
+  `repair_design` did not report, and 13 at TT and FF (0.379 ns at FF) on the inputs of leaf clock buffers of the
+  `clk_regs` branch. Those hang on one tree net, `clknet_2_2_0_clk_regs`, whose BUFx24 driver the tree builder left
+  at the branch point, 79 to 136 um from its 14 leaf buffers. The fix belongs at the tree stage (move the branch
+  buffer to its loads, or give the tree builder a buffer distance) and needs the tree and both routes again. It has
+  not been made.
 - The drc check with another `--seed`; the route's memory against thread count (at 12 threads the router peaked at
   47.6 GB of the machine's 48.3 GB, r28; other counts not measured).
 - A scan_en change is not timed by sign-off: both modes hold it constant, and timing it across the two clocks
