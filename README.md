@@ -21,8 +21,7 @@ nothing fails any more. With them removed and r31's figures in the other rows (`
 what is left are listed misses in two classes: slack and electrical. The setup miss at SS is -27.0 ps on 2 engine
 endpoints. Signal slew is over on 31 pins at SS and on 13 at TT and FF: engine pins, and the inputs of leaf clock
 buffers on one tree net whose driver stands 79 to 136 um from its loads. Hold passes at every corner (+2.6 ps at
-FF). The whole run with the new list was not repeated on the base revision. The late change's sign-off (r32,
-below) judges the same classes with the same list.
+FF). The whole run with the new list was not repeated on the base revision.
 
 r28 (`runs/r28_routed.rst`, the router's result without that repair) was the previous whole sign-off. The hand-off
 views of the base revision (`make handoff-msp`) were last built from r28's layout.
