@@ -58,7 +58,7 @@ Mixed sets               At most one vector an update (one in  None
                          the 8 updates of the mixed-set run,
                          run r28)
 Block cycle counts       The specification, section 6.4        The same
-Layout                   Routed to GDS (run r31)               See below
+Layout                   Routed to GDS (run r31)               Routed to GDS from the base layout (run r32)
 =======================  ====================================  ==============================================
 
 The two revisions are identical at the ports, in the pins and their order, in
@@ -71,10 +71,14 @@ sections 7.3 and 7.4, and what a vector sees in each is in the interface
 specification, section 6.5.
 
 The late change exists as a patch of the store port's commit logic, with its
-own testbench run. On the layout of run r28 its patch is 5 cells added and 13
-removed, with no register added (run r30), but its detailed route has not
-been completed, so every layout, timing and power figure in these notes is
-the base revision's.
+own testbench run. On the layout of run r31 its patch is 5 cells added and 13
+removed, with no register added, beside the store port (run r32). The block
+is then routed again from the base's guides. Its sign-off holds ports,
+pins, pin order, outline, clock tree and the supply layers to the base
+layout, and these all pass. Its open items are the base revision's own:
+setup at SS on the same engine path (-20.8 ps) and pin slew (section 10).
+Unless a figure names run r32, the layout, timing and power figures in
+these notes are the base revision's.
 
 3 Clocks
 ========
@@ -246,7 +250,8 @@ No chain crosses between the clocks, and no chain ends on the first stage of
 a synchronizer. The ASAP7 scan flops (``SDFH*``) have an inverted output (QN)
 only, so a chain may invert its data. The pattern tools must take each
 chain's polarity from the stitched netlist. The project's scan shift
-simulation passed through all nine chains on the layout of run r28.
+simulation passed through all nine chains on the layouts of runs r31 and
+r32.
 
 ``scan_en`` is driven by the tester and held constant in each mode, at 0 in
 the ``func`` mode and at 1 in the ``shift`` mode, where both clocks run at
@@ -375,6 +380,12 @@ Pin slew, both modes
 The DRC check passed in the 129 of 644 windows it drew in run r31, and also
 reported 61,792 markers in rules that it does not judge; these were not
 investigated.
+
+The late change's whole sign-off run (run r32) left the same classes open
+on its own layout: setup at SS -20.8 ps on 2 endpoints (the same engine path
+to ``flag[0]``), and pin slew on 34 pins at SS and 13 at TT and FF (the same
+clock-buffer inputs). Hold, port-register arrival, clock-pin slew, the
+frozen items against the base layout and its goals passed.
 
 Besides these items, the wrap of the 32-bit status counters at 2^32 is not
 tested (the specification, section 13.2).

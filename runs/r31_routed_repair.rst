@@ -115,5 +115,20 @@ The static drop rose to 2.92% on VDD (limit 3%), at the clock branch point
 near (148.7, 57.5) um. That leaves 0.6 mV of margin.
 
 Not run on this layout: idle power, the reset x-check (synthesis
-unchanged), and the drc check with another ``--seed``. The project's own
-checks that were run are in the README.
+unchanged), and the drc check with another ``--seed``. The own checks that
+were run are listed at the end.
+
+With the new pending list the slack and electrical checks were run again
+alone (``--only slack,electrical --out build/signoff_quick``, 3 threads):
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL msp (not signed off): 0 passed; open: slack, electrical; not run: ...
+
+Own checks on r31's layout: ``make vt-share`` (PASS, SLVT 1.3% of 148,832
+cells), ``make utilization-final`` (PASS, aspect 1.200, 57.4%), ``make
+pictures`` (``runs/r31_layout.png``), ``make scan-shift`` (PASS, nine chains).
+``make handoff-msp`` built the base's views from this layout; their timing
+summary reads -27.0 ps of setup at SS and +7.8 / +11.5 / +2.6 ps of hold at
+SS / TT / FF, as sign-off does, and setup at TT and FF of +173.8 and +214.0
+ps against sign-off's +176.0 and +214.8.

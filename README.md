@@ -21,10 +21,13 @@ nothing fails any more. With them removed and r31's figures in the other rows (`
 what is left are listed misses in two classes: slack and electrical. The setup miss at SS is -27.0 ps on 2 engine
 endpoints. Signal slew is over on 31 pins at SS and on 13 at TT and FF: engine pins, and the inputs of leaf clock
 buffers on one tree net whose driver stands 79 to 136 um from its loads. Hold passes at every corner (+2.6 ps at
-FF). The whole run with the new list was not repeated on the base revision.
+FF). With the new list, the slack and electrical checks were run again alone
+(`--only slack,electrical`): SIGNOFF PARTIAL, both open and nothing failed outside the list. The whole run was
+not repeated with it.
 
 r28 (`runs/r28_routed.rst`, the router's result without that repair) was the previous whole sign-off. The hand-off
-views of the base revision (`make handoff-msp`) were last built from r28's layout.
+views of the base revision (`make handoff-msp`) were built from r31's layout. Their timing summary reads sign-off's
+worst slacks at SS (-27.0 ps) and in hold (+7.8 / +11.5 / +2.6 ps), and setup at TT and FF within 2.2 ps of it.
 
 The table gives each target of the specification against r31's sign-off, with r28's where it helps to compare.
 
@@ -57,12 +60,17 @@ Note that the cell count is about 2.6 times the specification's estimate. Nearly
 engine (about 95,000 cells at one rotator), which is why `NUM_ROTATORS` is 1. Nothing was cut or padded.
 
 The late change (`msp_eco`) passes its bench (16 of 16 items) with no mixed vector (`bench_mixed_vectors` 0, base
-1). Its layout stage (`make eco`) ran on r28's routed database (r30, `runs/r30_eco_on_r28.rst`): 5 cells added
-and 13 removed, placed beside the store port; its detailed route, on 4 threads beside other runs, left 1,209
-violations after its first pass (43 min) and was stopped in its second, so the late change has no layout and no
-sign-off, and release 1.0 is not declared.
+1). Its layout stage (`make eco`, r32, `runs/r32_eco_on_r31.rst`) ran on r31's routed database. The patch is 5 cells
+added and 13 removed, with no register added, placed beside the store port. The stage's own check finds the patched
+netlist equal to the new synthesis at every compare point. The block was then routed again from its guides
+(`MSP_ECO_LAYOUT_ROUTE = all`), in 1 h 20 min at 12 threads with no violation left. Its whole sign-off run gives
+**SIGNOFF OPEN** (27 checks pass; open: slack, electrical). Frozen passes (ports, pins, pin order, outline, clock tree, layers V7 to M9 against r31), and so do the
+goals (cells added plus moved within 300, no mixed vector). The open items are the base revision's own classes:
+setup at SS -20.8 ps on the same engine path, and slew on 34 pins at SS and 13 at TT and FF. Each has its
+`msp_eco:` row in `signoff/pending`. The scan shift simulation passes through all nine chains on the late change's
+layout. Neither revision passes, so release 1.0 is not declared.
 
-CI (`make ci`) ran in 930 s on the landing of commit `acb9ed9`, within the aim of 20 minutes.
+CI (`make ci`) ran in 1,071 s on the landing of commit `182b436`, within the aim of 20 minutes.
 
 ## Closed and open
 
@@ -90,7 +98,7 @@ Closed:
   now stands the two one M4 pitch apart), and the logic check against the RTL with the default draw.
 - The route fits one session: 1 h 14 min at 12 threads with no marker left (r25: 2 h, its passes 4 to 20 spent on
   the `u_eq3` marker).
-- Hand-off views of the base revision (`make handoff-msp`, r28's layout): GDS, LEF, Liberty at SS, TT and FF,
+- Hand-off views of the base revision (`make handoff-msp`, r31's layout): GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC of both modes, pin order by query, timing reports and the SRAM power figures used.
 
 Open (each with its row in `signoff/pending`):
@@ -108,7 +116,8 @@ Open (each with its row in `signoff/pending`):
   47.6 GB of the machine's 48.3 GB, r28; other counts not measured).
 - A scan_en change is not timed by sign-off: both modes hold it constant, and timing it across the two clocks
   would need a bound beyond the one-period limit on `set_max_delay` (r19).
-- The late change's layout and sign-off, and release 1.0: see above.
+- The late change's misses (the base revision's classes, r32) and release 1.0: see above. The hand-off views of the
+  late change were not built in this round.
 - Two mutants survive the testbench, within the sign-off bars, and no test can catch either, because neither changes
   an output of `msp_top`. For the precoder read register's reset in the store port (`rtl/msp_store_port.sv:260`)
   this is proved: `python3 tb/unit/store_reset_equiv.py --out DIR` builds a miter of the store port and feedback port
