@@ -19,8 +19,8 @@ The main physical figures are given below.
 Item            Value                                              Source
 ==============  =================================================  ========================================
 Die             273.78 x 228.96 um                                 The specification, section 9.1
-Core            269.46 x 224.64 um, 57.4% utilization when routed  The specification, section 9.1, run r31
-Signal routing  M2 to M7                                           Run r31
+Core            269.46 x 224.64 um, 57.4% utilization when routed  The specification, section 9.1, run r33
+Signal routing  M2 to M7                                           Run r33
 Supply layers   M8 and M9 carry power only                         The specification, section 11
 Supply          0.7 V (TT), sign-off also at SS (0.63 V, 100 C)    The specification, sections 2 and 11.1
                 and FF
@@ -28,7 +28,8 @@ Pins            By interface on the four edges (section 5)         The specifica
 ==============  =================================================  ========================================
 
 The design is not signed off. The last whole sign-off run of the base
-revision (run r31) judged the layout repaired on the routed database. Every
+revision (run r33) judged the layout repaired on the routed database, with
+its long clock net split. Every
 item it left open is listed in section 10. Each measured figure in these notes names the run it comes from.
 The SRAM macros have a typical view only, so every figure that rests on them
 (their power, the static drop and timing on paths to and from the macros) is
@@ -58,7 +59,7 @@ Mixed sets               At most one vector an update (one in  None
                          the 8 updates of the mixed-set run,
                          run r28)
 Block cycle counts       The specification, section 6.4        The same
-Layout                   Routed to GDS (run r31)               Routed to GDS from the base layout (run r32)
+Layout                   Routed to GDS (run r33)               Routed to GDS from the base layout (run r32)
 =======================  ====================================  ==============================================
 
 The two revisions are identical at the ports, in the pins and their order, in
@@ -105,16 +106,16 @@ clock balance. The figures are given below.
 ====================================  ==========================  ========================================  =======
 Figure                                Limit                       Measured                                  Source
 ====================================  ==========================  ========================================  =======
-Mean insertion delay, port registers  None                        0.522 ns at SS (0.521 ns in run r28)      Run r31
-Port-register arrival from the mean   47.2 ps (5% of the period)  35.8 / 24.4 / 19.7 ps, SS / TT / FF       Run r31
-Clock-pin slew at TT                  60 ps                       56.3 ps                                   Run r31
+Mean insertion delay, port registers  None                        0.523 ns at SS (0.522 ns in run r31)      Run r33
+Port-register arrival from the mean   47.2 ps (5% of the period)  34.6 / 24.0 / 22.2 ps, SS / TT / FF       Run r33
+Clock-pin slew at TT                  60 ps                       40.0 ps                                   Run r33
 ====================================  ==========================  ========================================  =======
 
 The insertion delay counts from the ``clk`` pin driven by the constraints'
 ``BUFx2`` driving cell, and the clock input itself takes 80 to 114 ps of it
 (run r15). The tree's port passes hang each group of port registers on the
 tree net that brings it to the mean, at the tree, on the global routes and on
-the routed wires; in run r31 all 436 port registers of ``clk`` read within
+the routed wires; in run r33 all 436 port registers of ``clk`` read within
 the window at every corner, the worst ``u_equalizer/rx_data_q[101]`` at SS.
 The figures change with each layout, so the chip must balance to the
 insertion delay of the final layout's views (``make handoff``).
@@ -229,8 +230,8 @@ Every input, the clocks included, is driven in the constraints by a
 5 fF (``set_load``). The block's timing does not hold for a weaker driver or
 a larger load than these.
 
-In run r31 every port path meets setup and hold at SS, TT and FF in both
-modes, with the port registers within 35.8 ps of their mean arrival at SS
+In run r33 every port path meets setup and hold at SS, TT and FF in both
+modes, with the port registers within 34.6 ps of their mean arrival at SS
 (section 3).
 
 6 Scan
@@ -285,9 +286,9 @@ load, at TT and at the period of the constraints.
 ===========================================  ==============================  ==========================
 Figure                                       Value                           Source
 ===========================================  ==============================  ==========================
-Workload power at TT                         95.09 mW (estimate)             Run r31, sign-off
-Standard cells, clock tree included          35.26 mW                        Run r31, sign-off
-SRAM macros, as counted                      59.83 mW (estimate)             Run r31, sign-off
+Workload power at TT                         94.92 mW (estimate)             Run r33, sign-off
+Standard cells, clock tree included          35.09 mW                        Run r33, sign-off
+SRAM macros, as counted                      59.83 mW (estimate)             Run r33, sign-off
 Idle power, cells at TT with the clock tree  12.1% of full load (4.99 of     Run r28, own measurement
                                              41.03 mW), limit 15%
 ===========================================  ==============================  ==========================
@@ -297,7 +298,7 @@ The twelve macros' typical views give 2.98 to 2.99 mW each on the workload,
 run r14 too). The specification allows a further 2.0 mW for each
 macro (section 11), which sign-off adds to each macro's typical-view power, so
 each macro is counted at about 4.98 mW and the twelve at 59.83 mW. The power
-figure of 95.09 mW (run r31) includes that allowance (24.0 mW), and the static drop of
+figure of 94.92 mW (run r33) includes that allowance (24.0 mW), and the static drop of
 section 8 is computed from the same per-macro figures. Both figures therefore
 rest on the typical views and are estimates. The idle figure counts standard
 cells only.
@@ -319,15 +320,15 @@ workload power of the run named, with the macros counted as in section 7.
 =======  ======  ==========================  ============================  ==================================
 Rail     Limit   Grid of run r14             Redesigned grid (run r16)     Redesigned grid, routed
 =======  ======  ==========================  ============================  ==================================
-VSS      3%      6.18%, 43.2 mV (estimate)   2.07%, 14.5 mV (estimate)     2.89%, 20.2 mV (run r31, sign-off)
-VDD      3%      4.72%, 33.0 mV (estimate)   2.44%, 17.1 mV (estimate)     2.92%, 20.4 mV (run r31, sign-off)
+VSS      3%      6.18%, 43.2 mV (estimate)   2.07%, 14.5 mV (estimate)     2.89%, 20.2 mV (run r33, sign-off)
+VDD      3%      4.72%, 33.0 mV (estimate)   2.44%, 17.1 mV (estimate)     2.92%, 20.4 mV (run r33, sign-off)
 =======  ======  ==========================  ============================  ==================================
 
 The figures of run r16 were measured on the routed layout of run r14 with its
 grid replaced by the redesigned one. Run r21 routed a layout on the
 redesigned grid (VDD 2.62%, VSS 1.99%), and the sign-off's drop check passed
 on it at 81 source points a rail. In run r28 the drop rose to 2.88% and
-2.86%, and in run r31 to 2.92% (VDD) and 2.89% (VSS), with the worst points at
+2.86%, and in runs r31 and r33 to 2.92% (VDD) and 2.89% (VSS), with the worst points at
 the clock buffers near (148.7, 57.5) um. The margin to the 3% limit is 0.08%
 of the supply (0.6 mV), so any change of the grid, the sites or the power
 near that point must be checked again.
@@ -355,30 +356,30 @@ transmitter keeps its last precoder for that block.
 10 Sign-off status
 ==================
 
-The design is not signed off. In run r31 the whole sign-off run judged the
-base revision's layout repaired on the routed database (the repair's slew,
-hold and setup passes on the extraction of the routed wires, then every net
-routed again) in the ``func`` and ``shift`` modes at SS, TT and FF. It
-failed only on four pending rows for hold, under which nothing failed any
-more. Those rows were removed. The static drop (VDD 2.92%, VSS 2.89%), DRC
-in the windows drawn, routing (no marker), hold, port-register arrival,
-clock-pin slew, output capacitance, function, the logic check against the
-RTL, equivalence with the synthesized netlist, LVS, power and the
-constraints passed. The items below stayed open. Each is in the sign-off's
-pending list with the same figure.
+The design is not signed off. In run r33 the whole sign-off run judged the
+base revision's layout repaired on the routed database (the long clock net
+of the ``clk_regs`` branch split by a buffer at its loads, then the repair's
+slew, hold and setup passes on the extraction of the routed wires, then
+every net routed again) in the ``func`` and ``shift`` modes at SS, TT and
+FF. It failed only on r31's pending rows for setup and for pin slew at TT
+and FF, under which nothing failed any more, and on pin slew at SS, which
+is listed. Those rows were removed. Setup and hold at every corner, the
+static drop (VDD 2.92%, VSS 2.89%), DRC in the windows drawn, routing (no
+marker), port-register arrival, clock-pin slew, pin slew at TT and FF,
+output capacitance, function, the logic check against the RTL, equivalence
+with the synthesized netlist, LVS, power and the constraints passed. The
+item below stayed open, in the sign-off's pending list with the same
+figure.
 
-Setup, SS, func
-   -27.0 ps (limit 0), 2 of 31,784 endpoints, run r31, worst
-   ``_35480_`` to ``flag[0]`` in the engine, through a ``NAND2x1`` driving
-   24.6 fF (run r28: -35.7 ps on 4). Open.
-Pin slew, both modes
-   31 pins over 0.32 ns at SS, worst 0.360 ns in the engine, and 13 at TT
-   and FF, worst 0.379 ns at FF, run r31. The 13 are inputs of leaf clock
-   buffers on one net of the tree, whose driver stands 79 to 136 um from
-   them. Open.
+Pin slew, SS, both modes
+   10 pins over 0.32 ns, worst 0.349 ns at
+   ``u_engine/block_context[0].unit/_31019_/A1``, run r33, on long nets
+   between the store and the engine or the intake (run r31: 31 pins, 0.360
+   ns, and 13 at TT and FF). Open.
 
-The DRC check passed in the 129 of 644 windows it drew in run r31, and also
-reported 61,792 markers in rules that it does not judge; these were not
+Setup at SS (-27.0 ps in run r31) passes in run r33 with +1.9 ps. The DRC
+check passed in the 129 of 644 windows it drew in run r33, and also
+reported 61,629 markers in rules that it does not judge; these were not
 investigated.
 
 The late change's whole sign-off run (run r32) left the same classes open

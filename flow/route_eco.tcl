@@ -29,6 +29,19 @@ append additional_args " -verbose 1"
 set ::all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt] \
   $additional_args {-drc_report_iter_step 5}]
 
+# The repair on the routed database repairs slew with a margin. The whole
+# block is routed again after it (eco.tcl), and on r31 the new routes took
+# pins that r28's extraction had read at 0.28 to 0.30 ns over the limit of
+# 0.32 ns (u_engine/block_context[0].unit/rotator/_62405_/A from 0.301 to
+# 0.356 ns, _34900_/B from 0.288 to 0.338, _31326_/A1 from 0.281 to 0.359);
+# 15% asks the repair for 0.272 ns.
+set ::env(SLEW_MARGIN) [expr { [info exists ::env(MSP_ROUTED_SLEW_MARGIN)] ? $::env(MSP_ROUTED_SLEW_MARGIN) : 15 }]
+
+# Long clock nets are split first (flow/clock_split.tcl), and the repair
+# reads the extraction with the split nets' estimates in it.
+source $::env(MSP_FLOW_DIR)/clock_split.tcl
+clock_split $::env(RESULTS_DIR)/5_2_route_rcx.spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+
 source $::env(MSP_FLOW_DIR)/eco.tcl
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

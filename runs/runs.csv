@@ -32,3 +32,4 @@ r29,trial: every register clock gate balanced to the core mean at the tree (r27 
 r30,late change (make eco) on r28 layout: patch 5 added 13 removed; ECO detailed route at 4 threads stopped in pass 1,,,,,1209 after pass 0,,,r30_eco_on_r28.rst
 r31,repair on the routed database (make repair MSP_ROUTE_ECO=1) on r28 layout; whole block routed again; whole sign-off (SIGNOFF FAIL on stale hold rows; OPEN classes slack and electrical),-0.0270,-0.034,0.0026,0,0 router markers; 61792 unjudged in 129 windows,19067.2,57.40,r31_routed_repair.rst
 r32,late change (make eco) on r31 layout: patch 5 added 13 removed; whole block routed again from guides; whole msp_eco sign-off (SIGNOFF OPEN),-0.0208,-0.025,0.0023,0,0 router markers,,,r32_eco_on_r31.rst
+r33,repair on the routed database with the long clock net split (flow/clock_split.tcl) and a 15% slew margin on r28 layout; whole block routed again; whole sign-off (SIGNOFF FAIL on stale rows; open class electrical: slew at SS),0.0019,0.000,0.0039,0,0 router markers; 61629 unjudged in 129 windows,19089.5,57.43,r33_clock_split.rst

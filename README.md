@@ -7,53 +7,53 @@ cancellation to 1024-QAM. The block is one flat level, `msp` (top module `msp_to
 SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the plan review in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
-![Routed block, M2 to M7 (run r31)](runs/r31_layout.png)
+![Routed block, M2 to M7 (run r33)](runs/r33_layout.png)
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen.
 
-Latest whole sign-off: **r31** (`runs/r31_routed_repair.rst`): r28's routed layout (the flow of commit `acb9ed9`,
-whose stage inputs this commit keeps) with the repair on the routed database (`make repair`, `MSP_ROUTE_ECO = 1`).
-That repair fixes slew, hold and setup on the extraction of the routed wires, then routes every net again from new
-global routes, at 12 threads. Its whole sign-off run gave SIGNOFF FAIL only on r28's four hold rows, under which
-nothing fails any more. With them removed and r31's figures in the other rows (`signoff/pending` of this commit),
-what is left are listed misses in two classes: slack and electrical. The setup miss at SS is -27.0 ps on 2 engine
-endpoints. Signal slew is over on 31 pins at SS and on 13 at TT and FF: engine pins, and the inputs of leaf clock
-buffers on one tree net whose driver stands 79 to 136 um from its loads. Hold passes at every corner (+2.6 ps at
-FF). With the new list, the slack and electrical checks were run again alone
-(`--only slack,electrical`): SIGNOFF PARTIAL, both open and nothing failed outside the list. The whole run was
-not repeated with it.
+Latest whole sign-off: **r33** (`runs/r33_clock_split.rst`): r28's routed layout (the route stage of commit
+`acb9ed9`) with the repair on the routed database of this commit (`make repair`, `MSP_ROUTE_ECO = 1`). That
+stage now splits the one long clock net of the tree first (`flow/clock_split.tcl`: a buffer at the centre of
+its 14 leaf buffers, 118 um from the branch buffer that drove them), then repairs slew with a 15% margin, hold and
+setup on the extraction of the routed wires, and routes every net again from new global routes, at 12 threads.
+Its whole sign-off run gave SIGNOFF FAIL only on r31's rows for setup and for slew at TT and FF, under which
+nothing fails any more. With them removed and r33's figures in the other rows (`signoff/pending` of this commit),
+one listed miss is left: signal slew at SS on 10 pins (0.349 ns against 0.32), on long nets between the store and
+the engine or the intake. Setup passes at every corner (+1.9 ps at SS), hold at every corner (+3.9 ps at FF), and
+slew at TT and FF. With the new list, the slack and electrical checks were run again alone (`--only
+slack,electrical`); the whole run was not repeated with it.
 
-r28 (`runs/r28_routed.rst`, the router's result without that repair) was the previous whole sign-off. The hand-off
-views of the base revision (`make handoff-msp`) were built from r31's layout. Their timing summary reads sign-off's
-worst slacks at SS (-27.0 ps) and in hold (+7.8 / +11.5 / +2.6 ps), and setup at TT and FF within 2.2 ps of it.
+r31 (`runs/r31_routed_repair.rst`, the same repair without the clock split and the slew margin) was the previous
+whole sign-off. The hand-off views of the base revision (`make handoff-msp`) were last built from r31's layout and
+were not rebuilt from r33's.
 
-The table gives each target of the specification against r31's sign-off, with r28's where it helps to compare.
+The table gives each target of the specification against r33's sign-off, with r31's where it helps to compare.
 
-| Target | Limit | Signed-off measurement (r31) | Earlier | Source |
+| Target | Limit | Signed-off measurement (r33) | Earlier | Source |
 |---|---|---|---|---|
 | Throughput | 8 cycles a vector or fewer | 8.000 | | testbench, `+test=workload` |
 | Receive latency | 29 edges or fewer | 22 | | testbench, `+test=workload` |
 | Decomposition, one block | 4,000 cycles or fewer | 3,099 | | testbench, `bench_block_cycles` |
 | Decomposition, sustained x rotators | 8,000 or fewer | 3,101.2 x 1 | | testbench, `bench_decomp_cycles` |
 | Rotators | 1 to 3 | 1 | | CONFIG register, `bench_rotators` |
-| Cells | about 50,000 (estimate) | 128,397 synthesized; 148,832 in the final layout (about 121,000 logic cells, buffers and ties aside) | r28 148,797 | sign-off `size`, `make vt-share` |
-| Outline | 1.2:1 at 53% starting utilization | core 269.46 x 224.64 um, die 62,685 um2; 57.4% routed (cells 19,067 um2 and macros) | | sign-off `goals`, `placement` |
-| Setup at SS, 943 ps | no violation | **-27.0 ps**, 2 endpoints, -0.034 ns | r28 -35.7 ps on 4 | sign-off `slack` |
-| Setup at TT and FF | no violation | pass (+176.0 / +214.8 ps) | | sign-off `slack` |
-| Hold | no violation | pass: +7.8 / +11.5 / +2.6 ps at SS / TT / FF | r28 -7.2 ps at FF, -4.4 ps at SS | sign-off `slack` |
-| Port-register skew | 5% of the period (47.2 ps) | pass: 35.8 / 24.4 / 19.7 ps at SS / TT / FF | r28 42.0 / 30.4 / 26.3 ps | sign-off `clocks` |
-| Clock-pin slew at TT | 60 ps | pass: 56.3 ps | r28 41.2 ps | sign-off `clocks` |
+| Cells | about 50,000 (estimate) | 128,397 synthesized; 149,048 in the final layout (about 121,000 logic cells, buffers and ties aside) | r31 148,832 | sign-off `size`, `make vt-share` |
+| Outline | 1.2:1 at 53% starting utilization | core 269.46 x 224.64 um, die 62,685 um2; 57.4% routed (cells 19,090 um2 and macros) | | sign-off `goals`, `placement` |
+| Setup at SS, 943 ps | no violation | pass: +1.9 ps (`u_regs/read_hold_q[22]`) | r31 -27.0 ps on 2 | sign-off `slack` |
+| Setup at TT and FF | no violation | pass (+173.7 / +214.7 ps) | | sign-off `slack` |
+| Hold | no violation | pass: +7.9 / +12.4 / +3.9 ps at SS / TT / FF | r31 +7.8 / +11.5 / +2.6 ps | sign-off `slack` |
+| Port-register skew | 5% of the period (47.2 ps) | pass: 34.6 / 24.0 / 22.2 ps at SS / TT / FF | r31 35.8 / 24.4 / 19.7 ps | sign-off `clocks` |
+| Clock-pin slew at TT | 60 ps | pass: 40.0 ps | r31 56.3 ps | sign-off `clocks` |
 | Output capacitance | Liberty's limits | pass | r25 1 pin over | sign-off `electrical` |
-| Signal slew | 0.32 ns | **31 pins at SS** (0.360 ns), **13 at TT and FF** (0.360 / 0.379 ns, leaf clock buffer inputs) | r28 30 pins at SS (0.356 ns), 13 at TT and FF | sign-off `electrical` |
+| Signal slew | 0.32 ns | **10 pins at SS** (0.349 ns); pass at TT and FF (0.252 / 0.258 ns) | r31 31 pins at SS (0.360 ns), 13 at TT and FF (leaf clock buffer inputs) | sign-off `electrical` |
 | Logic against the RTL | proved equal | pass with the default draw; final netlist proved equal to the synthesized one | r25 failed with the default draw | sign-off `rtl`, `equiv` |
-| SLVT share | 35% of cells or less | 1.3% of 148,832 cells (1,879 SLVT by the repair's count) | r28 1.3% (1,878) | `make vt-share` on r31 |
+| SLVT share | 35% of cells or less | 1.3% of 149,048 cells | r31 1.3% (1,879 SLVT by the repair's count) | `make vt-share` on r33 |
 | Signal layers | M1 to M7 | M2 to M7; no router marker | r14 to r25: 1 marker under `u_eq3` | sign-off `routing` |
-| DRC | clean | passes in the 129 windows drawn of 644 (61,792 markers in rules the sign-off does not judge) | | sign-off `drc` |
+| DRC | clean | passes in the 129 windows drawn of 644 (61,629 markers in rules the sign-off does not judge) | | sign-off `drc` |
 | LVS | every pin on its net | passes (metal traced to the cells' pins; the kit has no LVS deck) | | sign-off `lvs` |
-| Static IR drop | 3% a rail | VDD 2.92%, VSS 2.89% | r28 2.88%, 2.86% | sign-off `ir` |
-| Power at TT, workload | (no limit) | 95.09 mW, SRAMs 59.83 mW (35.83 mW from their typical views and 2.0 mW each allowed) | r28 95.08 mW | sign-off `power`, `make handoff` |
+| Static IR drop | 3% a rail | VDD 2.92%, VSS 2.89% | r31 2.92%, 2.89% | sign-off `ir` |
+| Power at TT, workload | (no limit) | 94.92 mW, SRAMs 59.83 mW (35.83 mW from their typical views and 2.0 mW each allowed) | r31 95.09 mW | sign-off `power`, `make handoff` |
 | Idle power | 15% of sustained-load power | 12.1% (4.99 of 41.03 mW at TT, cells with the tree, SLVT included) | r14 12.6% | `make idle-power` on r28 |
 
 Note that the cell count is about 2.6 times the specification's estimate. Nearly all of it is the decomposition
@@ -86,14 +86,21 @@ Closed:
 - RTL freeze at `NUM_ROTATORS` = 1, with the outline fixed from the frozen netlist: core 269.46 x 224.64 um, die
   273.78 x 228.96 um, 53.0% starting utilization at 1.2:1 (derivation in the specification, section 9.1).
 - The power grid from a drop budget (specification, section 11; r16) and its bump sites: static drop VDD 2.92%,
-  VSS 2.89% (r31); the grid's DRC rules clean.
+  VSS 2.89% (r33); the grid's DRC rules clean.
 - The flow through GDS with scan in nine chains, the clock tree with the SRAM clock pins hung ahead of their
   registers, the repair on global routes with SLVT cells free to its setup repair, and the detailed router; the
   project's own checks, each with a case that must fail (scan shift through all nine chains, utilization and
   outline, SLVT share, idle power, four-state reset), all passing on r28 (idle power 12.1%, SLVT 1.3%).
 - Hold at every corner, closed at sign-off on r31 (+2.6 ps at FF) by the repair on the routed database, whose hold
-  repair on the extraction of the routed wires put 25 buffers on the APB read-hold register's paths.
-- Classes closed at sign-off on r28 and still closed on r31: port-register skew, clock-pin slew, output capacitance, router markers (the
+  repair on the extraction of the routed wires put 25 buffers on the APB read-hold register's paths; still closed
+  on r33 (+3.9 ps at FF, 159 hold buffers after the clock split moved the `clk_regs` branch 58 ps earlier).
+- Setup at every corner, closed at sign-off on r33 (+1.9 ps at SS; r31 -27.0 ps on 2 engine endpoints), by the
+  repair on the routed database with its slew margin of 15%, which also took the engine pins that r31 left over
+  the slew limit.
+- Signal slew at TT and FF, closed at sign-off on r33: the 13 leaf clock-buffer inputs of `clknet_2_2_0_clk_regs`
+  (0.379 ns at FF in r31) now hang on a buffer at their centre (`flow/clock_split.tcl`), and read 49 to 58 ps on the
+  repair's estimate; at sign-off no pin at TT or FF is over (worst 0.258 ns at FF).
+- Classes closed at sign-off on r28 and still closed on r31 and r33: port-register skew, clock-pin slew, output capacitance, router markers (the
   `u_eq3` marker's cause removed: `u_fb1`'s pin `rd_out[0]` lay 48 nm from the abutted `u_eq3`, and the floorplan
   now stands the two one M4 pitch apart), and the logic check against the RTL with the default draw.
 - The route fits one session: 1 h 14 min at 12 threads with no marker left (r25: 2 h, its passes 4 to 20 spent on
@@ -102,16 +109,10 @@ Closed:
   netlist, SPEF, SDC of both modes, pin order by query, timing reports and the SRAM power figures used.
 
 Open (each with its row in `signoff/pending`):
-- Setup at SS, -27.0 ps on 2 engine endpoints (r31; r28 -35.7 ps on 4). The repair on the routed database took
-  r28's four misses to +11.7 ps in flow timing with three resizes; routing the whole block again then cost the path
-  to `flag[0]` about 39 ps (a `NAND2x1` driving 24.6 fF). The flow's extraction of the result reads the same -27.0
-  ps as sign-off.
-- Signal slew: 31 pins over 0.32 ns at SS (worst 0.360 ns in the engine), which the routed-database
-  `repair_design` did not report, and 13 at TT and FF (0.379 ns at FF) on the inputs of leaf clock buffers of the
-  `clk_regs` branch. Those hang on one tree net, `clknet_2_2_0_clk_regs`, whose BUFx24 driver the tree builder left
-  at the branch point, 79 to 136 um from its 14 leaf buffers. The fix belongs at the tree stage (move the branch
-  buffer to its loads, or give the tree builder a buffer distance) and needs the tree and both routes again. It has
-  not been made.
+- Signal slew at SS: 10 pins over 0.32 ns (r33; worst 0.349 ns at `u_engine/block_context[0].unit/_31019_/A1`),
+  on long nets between the store and the engine or the intake. The repair on the routed database asked 15% below
+  the limit on r28's wires; these nets went over on the new wires when the whole block was routed again after it.
+  r31 left 31 pins at SS (0.360 ns); the clock split and the margin took those.
 - The drc check with another `--seed`; the route's memory against thread count (at 12 threads the router peaked at
   47.6 GB of the machine's 48.3 GB, r28; other counts not measured).
 - A scan_en change is not timed by sign-off: both modes hold it constant, and timing it across the two clocks
