@@ -59,7 +59,7 @@ Mixed sets               At most one vector an update (one in  None
                          the 8 updates of the mixed-set run,
                          run r28)
 Block cycle counts       The specification, section 6.4        The same
-Layout                   Routed to GDS (run r33)               Routed to GDS from the base layout (run r32)
+Layout                   Routed to GDS (run r33)               Routed to GDS from the base layout (run r34)
 =======================  ====================================  ==============================================
 
 The two revisions are identical at the ports, in the pins and their order, in
@@ -72,13 +72,13 @@ sections 7.3 and 7.4, and what a vector sees in each is in the interface
 specification, section 6.5.
 
 The late change exists as a patch of the store port's commit logic, with its
-own testbench run. On the layout of run r31 its patch is 5 cells added and 13
-removed, with no register added, beside the store port (run r32). The block
+own testbench run. On the layout of run r33 its patch is 5 cells added and 13
+removed, with no register added, beside the store port (run r34). The block
 is then routed again from the base's guides. Its sign-off holds ports,
 pins, pin order, outline, clock tree and the supply layers to the base
-layout, and these all pass. Its open items are the base revision's own:
-setup at SS on the same engine path (-20.8 ps) and pin slew (section 10).
-Unless a figure names run r32, the layout, timing and power figures in
+layout, and these all pass. Its open item is the base revision's own: pin
+slew at SS on long nets between the store and the engine or the intake
+(section 10). Unless a figure names run r34, the layout, timing and power figures in
 these notes are the base revision's.
 
 3 Clocks
@@ -251,8 +251,8 @@ No chain crosses between the clocks, and no chain ends on the first stage of
 a synchronizer. The ASAP7 scan flops (``SDFH*``) have an inverted output (QN)
 only, so a chain may invert its data. The pattern tools must take each
 chain's polarity from the stitched netlist. The project's scan shift
-simulation passed through all nine chains on the layouts of runs r31 and
-r32.
+simulation passed through all nine chains on the layouts of runs r33 and
+r34.
 
 ``scan_en`` is driven by the tester and held constant in each mode, at 0 in
 the ``func`` mode and at 1 in the ``shift`` mode, where both clocks run at
@@ -294,8 +294,8 @@ Idle power, cells at TT with the clock tree  12.1% of full load (4.99 of     Run
 ===========================================  ==============================  ==========================
 
 The twelve macros' typical views give 2.98 to 2.99 mW each on the workload,
-35.83 mW in all (run r28, ``sram_power.txt`` of ``make handoff``; 35.83 mW in
-run r14 too). The specification allows a further 2.0 mW for each
+35.83 mW in all (run r33, ``sram_power.txt`` of ``make handoff``; 35.83 mW in
+runs r28 and r14 too). The specification allows a further 2.0 mW for each
 macro (section 11), which sign-off adds to each macro's typical-view power, so
 each macro is counted at about 4.98 mW and the twelve at 59.83 mW. The power
 figure of 94.92 mW (run r33) includes that allowance (24.0 mW), and the static drop of
@@ -382,11 +382,11 @@ check passed in the 129 of 644 windows it drew in run r33, and also
 reported 61,629 markers in rules that it does not judge; these were not
 investigated.
 
-The late change's whole sign-off run (run r32) left the same classes open
-on its own layout: setup at SS -20.8 ps on 2 endpoints (the same engine path
-to ``flag[0]``), and pin slew on 34 pins at SS and 13 at TT and FF (the same
-clock-buffer inputs). Hold, port-register arrival, clock-pin slew, the
-frozen items against the base layout and its goals passed.
+The late change's whole sign-off run (run r34) left the same class open on
+its own layout: pin slew at SS on 11 pins, worst 0.350 ns, 9 of them the
+base revision's. Setup (+3.3 ps at SS), hold (+4.7 ps at FF), pin slew at
+TT and FF, port-register arrival, clock-pin slew, the frozen items against
+the base layout and its goals passed.
 
 Besides these items, the wrap of the 32-bit status counters at 2^32 is not
 tested (the specification, section 13.2).

@@ -176,6 +176,9 @@ alone (``--only slack,electrical --out build/signoff_quick``, 2 threads):
 
 Own checks on r33's layout: ``make vt-share`` (PASS, SLVT 1.3% of 149,048
 cells), ``make utilization-final`` (PASS, aspect 1.200), ``make pictures``
-(``runs/r33_layout.png``). Not run on this layout: idle power, the scan
-shift simulation, the drc check with another ``--seed``, and the hand-off
-views.
+(``runs/r33_layout.png``), ``make scan-shift`` (PASS, nine chains). ``make
+handoff-msp`` built the base's views from this layout; their timing summary
+reads +1.9 ps of setup at SS and +7.9 / +12.4 / +3.9 ps of hold at SS / TT /
+FF, as sign-off does, and setup at TT and FF of +174.3 and +216.7 ps against
+sign-off's +173.7 and +214.7. Not run on this layout: idle power and the drc
+check with another ``--seed``.

@@ -33,3 +33,4 @@ r30,late change (make eco) on r28 layout: patch 5 added 13 removed; ECO detailed
 r31,repair on the routed database (make repair MSP_ROUTE_ECO=1) on r28 layout; whole block routed again; whole sign-off (SIGNOFF FAIL on stale hold rows; OPEN classes slack and electrical),-0.0270,-0.034,0.0026,0,0 router markers; 61792 unjudged in 129 windows,19067.2,57.40,r31_routed_repair.rst
 r32,late change (make eco) on r31 layout: patch 5 added 13 removed; whole block routed again from guides; whole msp_eco sign-off (SIGNOFF OPEN),-0.0208,-0.025,0.0023,0,0 router markers,,,r32_eco_on_r31.rst
 r33,repair on the routed database with the long clock net split (flow/clock_split.tcl) and a 15% slew margin on r28 layout; whole block routed again; whole sign-off (SIGNOFF FAIL on stale rows; open class electrical: slew at SS),0.0019,0.000,0.0039,0,0 router markers; 61629 unjudged in 129 windows,19089.5,57.43,r33_clock_split.rst
+r34,late change (make eco) on r33 layout: patch 5 added 13 removed; whole block routed again from guides; whole msp_eco sign-off (SIGNOFF FAIL on stale rows; open class electrical: slew at SS),0.0033,0.000,0.0047,0,0 router markers; 61901 unjudged in 129 windows,,57.43,r34_eco_on_r33.rst

@@ -26,8 +26,9 @@ slew at TT and FF. With the new list, the slack and electrical checks were run a
 slack,electrical`); the whole run was not repeated with it.
 
 r31 (`runs/r31_routed_repair.rst`, the same repair without the clock split and the slew margin) was the previous
-whole sign-off. The hand-off views of the base revision (`make handoff-msp`) were last built from r31's layout and
-were not rebuilt from r33's.
+whole sign-off. The hand-off views of the base revision (`make handoff-msp`) were rebuilt from r33's layout: their
+timing summary reads sign-off's +1.9 ps at SS and +7.9 / +12.4 / +3.9 ps of hold, and setup at TT and FF
+within 2.0 ps of it (+174.3 / +216.7 against +173.7 / +214.7).
 
 The table gives each target of the specification against r33's sign-off, with r31's where it helps to compare.
 
@@ -60,15 +61,16 @@ Note that the cell count is about 2.6 times the specification's estimate. Nearly
 engine (about 95,000 cells at one rotator), which is why `NUM_ROTATORS` is 1. Nothing was cut or padded.
 
 The late change (`msp_eco`) passes its bench (16 of 16 items) with no mixed vector (`bench_mixed_vectors` 0, base
-1). Its layout stage (`make eco`, r32, `runs/r32_eco_on_r31.rst`) ran on r31's routed database. The patch is 5 cells
+1). Its layout stage (`make eco`, r34, `runs/r34_eco_on_r33.rst`) ran on r33's routed database. The patch is 5 cells
 added and 13 removed, with no register added, placed beside the store port. The stage's own check finds the patched
 netlist equal to the new synthesis at every compare point. The block was then routed again from its guides
-(`MSP_ECO_LAYOUT_ROUTE = all`), in 1 h 20 min at 12 threads with no violation left. Its whole sign-off run gives
-**SIGNOFF OPEN** (27 checks pass; open: slack, electrical). Frozen passes (ports, pins, pin order, outline, clock tree, layers V7 to M9 against r31), and so do the
-goals (cells added plus moved within 300, no mixed vector). The open items are the base revision's own classes:
-setup at SS -20.8 ps on the same engine path, and slew on 34 pins at SS and 13 at TT and FF. Each has its
-`msp_eco:` row in `signoff/pending`. The scan shift simulation passes through all nine chains on the late change's
-layout. Neither revision passes, so release 1.0 is not declared.
+(`MSP_ECO_LAYOUT_ROUTE = all`), in 1 h 11 min at 12 threads with no violation left. Its whole sign-off run gave
+SIGNOFF FAIL only on r32's rows for setup and for slew at TT and FF, under which nothing fails any more. With them
+removed, one listed miss is left, the base revision's own class: signal slew at SS on 11 pins (0.350 ns), 9 of
+them the base's. Setup (+3.3 ps at SS) and hold (+4.7 ps at FF) pass at every corner, and so do frozen (ports,
+pins, pin order, outline, clock tree, layers V7 to M9 against r33) and the goals (cells added plus moved within
+300, no mixed vector). The scan shift simulation passes through all nine chains on both layouts. Neither revision
+passes, so release 1.0 is not declared.
 
 CI (`make ci`) ran in 1,071 s on the landing of commit `182b436`, within the aim of 20 minutes.
 
@@ -105,7 +107,7 @@ Closed:
   now stands the two one M4 pitch apart), and the logic check against the RTL with the default draw.
 - The route fits one session: 1 h 14 min at 12 threads with no marker left (r25: 2 h, its passes 4 to 20 spent on
   the `u_eq3` marker).
-- Hand-off views of the base revision (`make handoff-msp`, r31's layout): GDS, LEF, Liberty at SS, TT and FF,
+- Hand-off views of the base revision (`make handoff-msp`, r33's layout): GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC of both modes, pin order by query, timing reports and the SRAM power figures used.
 
 Open (each with its row in `signoff/pending`):
@@ -117,8 +119,7 @@ Open (each with its row in `signoff/pending`):
   47.6 GB of the machine's 48.3 GB, r28; other counts not measured).
 - A scan_en change is not timed by sign-off: both modes hold it constant, and timing it across the two clocks
   would need a bound beyond the one-period limit on `set_max_delay` (r19).
-- The late change's misses (the base revision's classes, r32) and release 1.0: see above. The hand-off views of the
-  late change were not built in this round.
+- The late change's miss (the base revision's class, r34) and release 1.0: see above.
 - Two mutants survive the testbench, within the sign-off bars, and no test can catch either, because neither changes
   an output of `msp_top`. For the precoder read register's reset in the store port (`rtl/msp_store_port.sv:260`)
   this is proved: `python3 tb/unit/store_reset_equiv.py --out DIR` builds a miter of the store port and feedback port
