@@ -87,3 +87,8 @@ With the new pending list the slack and electrical checks were run again
 alone (``--only slack,electrical --out build/signoff_quick_eco``, 3
 threads): slack passed (36 of 36 items) and the run ended ``SIGNOFF
 PARTIAL msp_eco (not signed off): 1 passed; open: electrical``.
+
+``make handoff-msp_eco`` built the late change's views from this layout; their
+timing summary reads +3.3 ps of setup at SS and +8.4 / +11.7 / +4.7 ps of
+hold at SS / TT / FF, as sign-off does, and setup at TT and FF of +174.1 and
++215.8 ps against sign-off's +171.3 and +214.3.

@@ -69,10 +69,11 @@ SIGNOFF FAIL only on r32's rows for setup and for slew at TT and FF, under which
 removed, one listed miss is left, the base revision's own class: signal slew at SS on 11 pins (0.350 ns), 9 of
 them the base's. Setup (+3.3 ps at SS) and hold (+4.7 ps at FF) pass at every corner, and so do frozen (ports,
 pins, pin order, outline, clock tree, layers V7 to M9 against r33) and the goals (cells added plus moved within
-300, no mixed vector). The scan shift simulation passes through all nine chains on both layouts. Neither revision
-passes, so release 1.0 is not declared.
+300, no mixed vector). The scan shift simulation passes through all nine chains on both layouts. The late change's hand-off views
+(`make handoff-msp_eco`) were built from r34's layout; their timing summary reads sign-off's +3.3 ps at SS and
++8.4 / +11.7 / +4.7 ps of hold. Neither revision passes, so release 1.0 is not declared.
 
-CI (`make ci`) ran in 1,071 s on the landing of commit `182b436`, within the aim of 20 minutes.
+CI (`make ci`) ran in 1,016 s on the landing of commit `e5528b5`, within the aim of 20 minutes.
 
 ## Closed and open
 
@@ -107,7 +108,7 @@ Closed:
   now stands the two one M4 pitch apart), and the logic check against the RTL with the default draw.
 - The route fits one session: 1 h 14 min at 12 threads with no marker left (r25: 2 h, its passes 4 to 20 spent on
   the `u_eq3` marker).
-- Hand-off views of the base revision (`make handoff-msp`, r33's layout): GDS, LEF, Liberty at SS, TT and FF,
+- Hand-off views of both revisions (`make handoff-msp` on r33's layout, `make handoff-msp_eco` on r34's): GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC of both modes, pin order by query, timing reports and the SRAM power figures used.
 
 Open (each with its row in `signoff/pending`):
