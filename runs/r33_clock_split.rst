@@ -180,5 +180,8 @@ cells), ``make utilization-final`` (PASS, aspect 1.200), ``make pictures``
 handoff-msp`` built the base's views from this layout; their timing summary
 reads +1.9 ps of setup at SS and +7.9 / +12.4 / +3.9 ps of hold at SS / TT /
 FF, as sign-off does, and setup at TT and FF of +174.3 and +216.7 ps against
-sign-off's +173.7 and +214.7. Not run on this layout: idle power and the drc
-check with another ``--seed``.
+sign-off's +173.7 and +214.7. The drc check was run once more alone with another draw
+(``--only drc --seed 2 --out build/signoff_drc_seed2``, 8 threads, 758 s):
+PASS in 129 of 644 windows, with 60,353 markers in 15 rules that it does
+not judge. Which windows each draw took was not read out. Not run on this
+layout: idle power.

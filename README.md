@@ -51,7 +51,7 @@ The table gives each target of the specification against r33's sign-off, with r3
 | Logic against the RTL | proved equal | pass with the default draw; final netlist proved equal to the synthesized one | r25 failed with the default draw | sign-off `rtl`, `equiv` |
 | SLVT share | 35% of cells or less | 1.3% of 149,048 cells | r31 1.3% (1,879 SLVT by the repair's count) | `make vt-share` on r33 |
 | Signal layers | M1 to M7 | M2 to M7; no router marker | r14 to r25: 1 marker under `u_eq3` | sign-off `routing` |
-| DRC | clean | passes in the 129 windows drawn of 644 (61,629 markers in rules the sign-off does not judge) | | sign-off `drc` |
+| DRC | clean | passes in the 129 windows drawn of 644 (61,629 markers in rules the sign-off does not judge); passes again in another draw of 129 (`--seed 2`, 60,353 unjudged markers) | | sign-off `drc` |
 | LVS | every pin on its net | passes (metal traced to the cells' pins; the kit has no LVS deck) | | sign-off `lvs` |
 | Static IR drop | 3% a rail | VDD 2.92%, VSS 2.89% | r31 2.92%, 2.89% | sign-off `ir` |
 | Power at TT, workload | (no limit) | 94.92 mW, SRAMs 59.83 mW (35.83 mW from their typical views and 2.0 mW each allowed) | r31 95.09 mW | sign-off `power`, `make handoff` |
@@ -116,7 +116,8 @@ Open (each with its row in `signoff/pending`):
   on long nets between the store and the engine or the intake. The repair on the routed database asked 15% below
   the limit on r28's wires; these nets went over on the new wires when the whole block was routed again after it.
   r31 left 31 pins at SS (0.360 ns); the clock split and the margin took those.
-- The drc check with another `--seed`; the route's memory against thread count (at 12 threads the router peaked at
+- Which windows the two drc draws took (the default and `--seed 2`, 129 of 644 each) was not listed: the clips in
+  the run folder span the die, and their windows were not read out. The route's memory against thread count (at 12 threads the router peaked at
   47.6 GB of the machine's 48.3 GB, r28; other counts not measured).
 - A scan_en change is not timed by sign-off: both modes hold it constant, and timing it across the two clocks
   would need a bound beyond the one-period limit on `set_max_delay` (r19).
