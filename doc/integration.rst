@@ -27,6 +27,12 @@ Supply          0.7 V (TT), sign-off also at SS (0.63 V, 100 C)    The specifica
 Pins            By interface on the four edges (section 5)         The specification, section 9.4
 ==============  =================================================  ========================================
 
+The netlist and the views of ``make handoff`` use standard cells of three
+threshold flavours, LVT, RVT and SLVT, the last placed only by the setup
+repair. The chip must link and time them with the kit's NLDM libraries of all
+three (``asap7sc7p5t_*_{L,R,SL}VT_{SS,TT,FF}_nldm``) and with the libraries of
+the two fakeram macros.
+
 The design is not signed off. The last whole sign-off run of the base
 revision (run r33) judged the layout repaired on the routed database, with
 its long clock net split. Every

@@ -258,7 +258,10 @@ pending  A good commit writes the block's precoder word       The feedback port'
 =======  ===================================================  ==================================================
 
 When a write sets dirty in the cycle in which a read clears it, the bit stays
-set. The other two bitmaps cannot see a set and a clear for one block in one
+set. Dirty is set in the cycle after the intake's write is granted, so an
+engine read granted in the cycle after the write returns the new estimate and
+leaves the block dirty, and that estimate is decomposed and sent a second time.
+The other two bitmaps cannot see a set and a clear for one block in one
 cycle, because each store serves one request a cycle.
 
 6.3 Access to the single-port stores
@@ -299,7 +302,7 @@ that holds a block finishes it.
 
 The engine's program takes the same number of cycles for every block and at
 every NUM_ROTATORS. From its channel read grant to the end of its commit a
-block takes 3,098 cycles (3,053 when degenerate), one more when a receive read
+block takes 3,098 cycles (3,052 when degenerate), one more when a receive read
 delays its commit, and more when it waits for another context to finish
 streaming its results. A block must not take more than 4,000 cycles, and the
 sustained cycles a block times NUM_ROTATORS must be at most 8,000.
@@ -363,7 +366,8 @@ n = 11  Precoder word [383:352]
 ======  =============================  =================================
 
 A beat is taken at a rising ``clk`` edge where ``pf_valid`` and ``pf_ready``
-are both high, and ``pf_data`` changes only after a beat is taken. The beats of
+are both high. ``pf_data`` is defined only while ``pf_valid`` is high, and
+holds until that beat is taken. The beats of
 one block are offered back to back, with ``pf_valid`` rising with the header
 and staying high until the last data beat is taken. It is low for at least one
 cycle between blocks.
@@ -401,7 +405,10 @@ is decomposed again.
 
 The register file is an APB3 slave on ``apb_pclk``. Every transfer is carried
 into the core domain and back, so ``apb_pready`` comes after a number of wait
-states that depends on the phase of the two clocks. A transfer ends with
+states that depends on the phase of the two clocks. At the specified clock
+periods a transfer that starts outside an APB reset ends after at most four
+wait states, or one when it is refused because the APB side sees a core reset.
+A transfer ends with
 ``apb_pslverr`` high in these cases:
 
 - an address that is not in the map of section 8.2, including any address
@@ -451,9 +458,9 @@ STATUS[0]         A channel read is in progress or a context holds a block
 STATUS[1]         A block is being sent or any pending bit is set
 STATUS[2]         A vector is in the receive pipeline, from about its acceptance to its ``det_valid``
 STATS_CLEAR[0]    Writing 1 clears the four event counters, FIRST_READ, LAST_COMMIT and BLOCK_CYCLES_MAX
-CYCLES            Counts every ``clk`` cycle outside core reset, cleared only by the core reset
-FIRST_READ        Loaded with CYCLES at the first channel read grant after a reset or clear, then held
-LAST_COMMIT       Loaded with CYCLES at the end of every commit, good or degenerate
+CYCLES            Counts every ``clk`` cycle outside core reset, cleared only by the core reset. It reads 0 in the first cycle after the core reset ends
+FIRST_READ        Loaded with CYCLES of the cycle of the read grant, at the first channel read grant after a reset or clear, then held
+LAST_COMMIT       Loaded with CYCLES of the cycle in which the commit ends, at the end of every commit, good or degenerate
 BLOCK_CYCLES_MAX  Raised to a block's cycle count when larger, for good and degenerate blocks
 COMMITTED_BLOCKS  Counts good commits, not degenerate ones
 ================  ======================================================================================
@@ -462,7 +469,8 @@ Over a run with no degenerate blocks and at least 4 x NUM_ROTATORS dirty
 blocks, the sustained cycles a block are (LAST_COMMIT - FIRST_READ) divided by
 COMMITTED_BLOCKS. An event in the cycle of a clear is counted after the clear.
 A read returns the value held when the core served it, at some time between the
-start of the transfer and ``apb_pready``.
+start of the transfer and ``apb_pready``. A write takes effect when the core
+serves it, within the same interval.
 
 
 9 Resets
@@ -505,6 +513,8 @@ are low and no transfer is taken. A transfer in flight when it starts is
 abandoned, and a write whose request had already reached the core may or may
 not have taken effect. The core goes on working and its registers keep their
 values. A transfer that is waiting when the reset ends is then served normally.
+The core needs neither ``apb_pclk`` nor the APB reset: with ``apb_pclk``
+stopped or never started it works normally, with CONTROL at 0x3.
 
 9.3 APB transfers across a core reset
 -------------------------------------

@@ -336,7 +336,7 @@ and pending through 32-bit windows (``valid_window_sel``,
 The engine holds ``NUM_ROTATORS`` block contexts. Each context has its own
 matrix registers (B or R, 16 V and 16 G, 48 complex values), a two-lane CORDIC
 Givens rotator, a multiply-accumulate unit and a microprogram counter. The
-microcode table (214 words), the scalar unit (square roots and reciprocals) and
+microcode table (216 words), the scalar unit (square roots and reciprocals) and
 the block selector with the dirty bitmap are shared. Each context fetches its
 next microinstruction in its own slot (the cycle number modulo
 ``NUM_ROTATORS``) and issues to the scalar unit in the same slot, so the
@@ -486,7 +486,7 @@ Count                                                   Cycles
 ======================================================  =========================
 Program (761 beats)                                     3,044
 Block, channel read grant to commit done                3,098 (limit 4,000)
-Degenerate block                                        3,053
+Degenerate block                                        3,052
 Sustained cycles a block x ``NUM_ROTATORS``, model      3,102 (limit 8,000)
 Sustained x ``NUM_ROTATORS``, unit bench (N = 1, 2, 3)  3,105, 3,116, 3,336
 Longest block under load (N = 2, 3)                     3,141, 3,182

@@ -772,24 +772,27 @@ def decompose_float(h):
 
 # load, bus pick, 38 result beats and 8 cycles of result pipeline
 BLOCK_OVERHEAD = 48
-# a degenerate block sends no results and commits 45 cycles sooner
+# a degenerate block sends no results and asks for its commit 45 cycles sooner
 DEGENERATE_SAVING = 45
 # commit done to the next read request when dirty blocks wait
 SELECT_CYCLES = 4
 
 
-def cycle_counts(p=DEFAULT, read_latency=3, commit_latency=3):
+def cycle_counts(p=DEFAULT, read_latency=3, commit_latency=3, degenerate_commit_latency=2):
     """Cycles from read grant to commit done, with the store port's latencies.
 
     read_latency is eng_cs_rd_grant to eng_cs_rd_valid, commit_latency is
-    eng_commit_req rising to eng_commit_done.  The program is counted from
-    the cycle after the load, including the implicit first beat.
+    eng_commit_req rising to eng_commit_done, and degenerate_commit_latency
+    the same for a degenerate commit, which writes no store word.  The
+    program is counted from the cycle after the load, including the implicit
+    first beat.
     """
     rom, loop, unrolled, beats = program(p)
     program_cycles = BEAT * beats
     block = read_latency + program_cycles + BLOCK_OVERHEAD + commit_latency
+    degenerate_block = read_latency + program_cycles + BLOCK_OVERHEAD - DEGENERATE_SAVING + degenerate_commit_latency
     out = {'program_beats': beats, 'program_cycles': program_cycles, 'block': block,
-           'degenerate_block': block - DEGENERATE_SAVING, 'rom_words': len(rom)}
+           'degenerate_block': degenerate_block, 'rom_words': len(rom)}
     for n in (1, 2, 3):
         out[f'sustained_{n}'] = (block + SELECT_CYCLES) / n
     out['sustained_x_n'] = block + SELECT_CYCLES

@@ -17,6 +17,7 @@ import engine  # noqa: E402
 # stand-in store port of the unit testbench
 READ_LATENCY = 3
 COMMIT_LATENCY = 3
+DEGENERATE_COMMIT_LATENCY = 2
 
 
 def to_codes(hc):
@@ -103,7 +104,8 @@ def main():
         result_lines += [f'{b:08x}' for b in beats(r)]
         names.append(f"{name}{' (degenerate)' if r['degenerate'] else ''}")
 
-    counts = engine.cycle_counts(read_latency=READ_LATENCY, commit_latency=COMMIT_LATENCY)
+    counts = engine.cycle_counts(read_latency=READ_LATENCY, commit_latency=COMMIT_LATENCY,
+                                 degenerate_commit_latency=DEGENERATE_COMMIT_LATENCY)
     block = counts['block']
     short = counts['degenerate_block']
     def write(name, description, lines, mark='//'):
@@ -114,7 +116,8 @@ def main():
     write('channels.hex', 'Channel words', channel_lines)
     write('results.hex', 'Degenerate flag and 38 beats a case', result_lines)
     write('timing.hex', 'Cases, latencies, block cycles',
-          [f'{len(names):08x}', f'{READ_LATENCY:08x}', f'{COMMIT_LATENCY:08x}', f'{block:08x}', f'{short:08x}'])
+          [f'{len(names):08x}', f'{READ_LATENCY:08x}', f'{COMMIT_LATENCY:08x}', f'{block:08x}', f'{short:08x}',
+           f'{DEGENERATE_COMMIT_LATENCY:08x}'])
     write('cases.txt', 'Case names', [f'{k:2} {n}' for k, n in enumerate(names)], mark='#')
     print(f'{len(names)} cases, {degenerate} degenerate, {block} cycles a block')
 

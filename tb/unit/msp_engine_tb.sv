@@ -17,13 +17,14 @@ module msp_engine_tb;
 
     logic [383:0] channel_word [MAX_CASES];
     logic [31:0]  expected     [MAX_CASES * (ELEMENTS + 1)];
-    logic [31:0]  timing       [5];
+    logic [31:0]  timing       [6];
     string        directory;
     int           cases;
     int           read_latency;
     int           commit_latency;
     int           block_cycles;
     int           degenerate_cycles;
+    int           degenerate_commit_latency;
 
     initial begin
         if (!$value$plusargs("cases=%s", directory)) begin
@@ -37,6 +38,7 @@ module msp_engine_tb;
         commit_latency = int'(timing[2]);
         block_cycles      = int'(timing[3]);
         degenerate_cycles = int'(timing[4]);
+        degenerate_commit_latency = int'(timing[5]);
     end
 
     // ------------------------------------------------------------------------
@@ -229,7 +231,7 @@ module msp_engine_tb;
         end
         if (eng_commit_req && !eng_commit_done) begin
             if (commit_wait < 0) begin
-                commit_wait <= commit_latency - 2;
+                commit_wait <= (eng_commit_degenerate ? degenerate_commit_latency : commit_latency) - 2;
             end else if (commit_wait == 0) begin
                 eng_commit_done <= 1'b1;
                 commit_wait     <= -1;

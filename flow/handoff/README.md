@@ -5,8 +5,8 @@
 The block is `msp` (top module `msp_top`), the 4x4 MIMO spatial processor, one flat level on ASAP7 with 12 fakeram
 SRAM macros. It is clocked by `clk` at 943 ps in the `func` mode and by `apb_pclk` at 10 ns, and both clocks run at
 10 ns in the `shift` mode. Every view in this folder was written from the routed database and GDS of one revision, or
-read from the views themselves, by `make handoff`. `make views` writes the same files for the base revision, except
-`sram_power.txt`, which needs the sign-off run of the layout.
+read from the views themselves, by `make handoff`. `make` writes the same files for both revisions, except
+`sram_power.txt` and `SHA256SUMS`, which need the sign-off run of the layout.
 
 ## 2. Files
 
@@ -28,8 +28,8 @@ The table gives each file and the tool that wrote it.
 
 ## 3. Corners
 
-Each corner is read with the kit's NLDM libraries of both threshold flavours in use (LVT and RVT). The fakeram
-macros have a typical view only, which serves at every corner.
+Each corner is read with the kit's NLDM libraries of the three threshold flavours in use (LVT, RVT and SLVT, the
+last from the setup repair). The fakeram macros have a typical view only, which serves at every corner.
 
 The sequential libraries are copies of the kit's in which the gated clock arc of each clock gate (ICG) has no `when`
 condition. With the condition, OpenSTA passes no rising edge through a gate whose scan enable is held at 1, and every
@@ -39,9 +39,9 @@ The libraries read at each corner are listed below.
 
 | Corner | Cell libraries | SRAM libraries |
 |---|---|---|
-| SS | `asap7sc7p5t_*_{L,R}VT_SS_nldm` | `fakeram_256x128.lib`, `fakeram_256x64.lib` (typical) |
-| TT | `asap7sc7p5t_*_{L,R}VT_TT_nldm` | the same |
-| FF | `asap7sc7p5t_*_{L,R}VT_FF_nldm` | the same |
+| SS | `asap7sc7p5t_*_{L,R,SL}VT_SS_nldm` | `fakeram_256x128.lib`, `fakeram_256x64.lib` (typical) |
+| TT | `asap7sc7p5t_*_{L,R,SL}VT_TT_nldm` | the same |
+| FF | `asap7sc7p5t_*_{L,R,SL}VT_FF_nldm` | the same |
 
 The ASAP7 kit has one set of OpenRCX extraction rules, with a single model and no corner variants, and sign-off
 extracts with the same set at every corner. The three SPEF files therefore hold one extraction, copied under each
