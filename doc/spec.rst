@@ -199,12 +199,31 @@ and the accumulator a third.
 4.3 Detector
 ------------
 
-The detector is one time-shared loop of a feedback-product stage, a
+The detector is a time-shared loop of a feedback-product stage, a
 cancellation stage and a slicer, taking three edges for each layer after
-layer 4. The six products b(i,j) s(j) are issued on one complex multiplier in
-six of the eight cycles of a vector, so one vector every 8 cycles uses each
-resource of the loop at most once. A decision is an odd integer of at most 6
-bits, so each feedback product is short. A vector whose valid bit was clear
+layer 4. Layer 4 is decided at E13 by a slicer of its own on lane A. Layers 3,
+2 and 1 share the loop's slicer, and the six products b(i,j) s(j) are issued
+on one complex multiplier in six of the eight cycles of a vector. A decision
+is an odd integer of at most 6 bits, so each feedback product is short.
+
+The table below gives, for one vector, the edges at which each resource of the
+loop is loaded and the last edge that reads it. A vector accepted d cycles
+later uses the same resources d edges later, so with d of 8 or more none is
+loaded for the next vector before this vector's last read of it. Vectors may
+therefore be accepted at any spacing from 8 cycles up.
+
+==================================  ====================  =========
+Resource                            Loaded at             Last read
+==================================  ====================  =========
+Layer 4 slicer, holding register    E13                   E16
+Term and symbol registers           E13, E15 to E19       E20
+Feedback products                   E14, E16 to E20       E21
+Cancellation register               E15, E17 to E21       E22
+Loop slicer, decision registers     E16, E19, E22         E23
+Copied terms and valid bit          E11                   E19
+==================================  ====================  =========
+
+A vector whose valid bit was clear
 still passes through the pipeline, and the decision registers give the drop
 marker for it and raise ``dropped_vector``. A core reset clears the sequencing,
 so vectors in flight give no ``det_valid``.

@@ -8,6 +8,7 @@ module msp_apb_regs #(
     // APB domain
     input  logic        apb_pclk,
     input  logic        apb_rst,
+    input  logic        apb_rst_next,
     input  logic        apb_psel,
     input  logic        apb_penable,
     input  logic        apb_pwrite,
@@ -124,8 +125,12 @@ module msp_apb_regs #(
     assign reset_refusal = !req_q && apb_access && core_rst_s;
     assign read_done     = request_end && ack_s && !core_rst_s && !hold_write_q;
 
+    // The request and the port flops are also cleared from apb_rst_next, the
+    // value apb_rst takes at the next edge, so that the edge at which the
+    // APB reset is asserted takes no transfer and ends none: apb_pready and
+    // apb_pslverr are low in every cycle of the reset.
     always_ff @(posedge apb_pclk) begin
-        if (apb_rst) begin
+        if (apb_rst || apb_rst_next) begin
             req_q     <= 1'b0;
             pready_q  <= 1'b0;
             pslverr_q <= 1'b0;
@@ -152,7 +157,7 @@ module msp_apb_regs #(
     end
 
     always_ff @(posedge apb_pclk) begin
-        if (apb_rst) begin
+        if (apb_rst || apb_rst_next) begin
             prdata_q <= 32'd0;
         end else if (request_end || reset_refusal) begin
             prdata_q <= read_done ? read_hold_q : 32'd0;

@@ -91,25 +91,25 @@ module msp_detector (
     assign slice_layer1 = slot_q[8];
 
     // ------------------------------------------------------------------------
-    // Slicer
+    // Slicers
     // ------------------------------------------------------------------------
 
-    // Input is the layer value as S13.7. Layer 4 has no cancellation, so it
-    // is sliced straight from the equalizer.
+    // Inputs are layer values as S13.7. Layer 4 has no cancellation and a
+    // slicer of its own on the equalizer's lane A, used in slot 0. Layers 3,
+    // 2 and 1 share a second slicer on the cancellation register, used in
+    // slots 3, 6 and 9. Slot 9 of one vector can be slot 0 of the next, so
+    // the two must not share a slicer.
+    logic signed [20:0] top_re;
+    logic signed [20:0] top_im;
     logic signed [20:0] slice_re;
     logic signed [20:0] slice_im;
     logic signed [23:0] cancel_re_q;
     logic signed [23:0] cancel_im_q;
 
-    always_comb begin
-        if (slice_layer4) begin
-            slice_re = 21'($signed(eqd_lane_a[16:0]));
-            slice_im = 21'($signed(eqd_lane_a[33:17]));
-        end else begin
-            slice_re = cancel_re_q[23:3];
-            slice_im = cancel_im_q[23:3];
-        end
-    end
+    assign top_re   = 21'($signed(eqd_lane_a[16:0]));
+    assign top_im   = 21'($signed(eqd_lane_a[33:17]));
+    assign slice_re = cancel_re_q[23:3];
+    assign slice_im = cancel_im_q[23:3];
 
     // Saturate to +-8191, since -8192 marks a dropped vector.
     function automatic logic [13:0] value_saturate(input logic signed [20:0] value);
@@ -148,20 +148,30 @@ module msp_detector (
                 half[0]};
     endfunction
 
+    // Layer 4
+    logic [4:0]  top_half_re;
+    logic [4:0]  top_half_im;
+    logic [13:0] top_digits;
+    logic [27:0] top_value;
+    logic [9:0]  top_label;
+
+    assign top_half_re = symbol_half(top_re[20:8]);
+    assign top_half_im = symbol_half(top_im[20:8]);
+    assign top_digits  = {symbol_digits(top_half_im), symbol_digits(top_half_re)};
+    assign top_value   = {value_saturate(top_im), value_saturate(top_re)};
+    assign top_label   = {symbol_gray(top_half_im), symbol_gray(top_half_re)};
+
+    // Layers 3, 2 and 1
     logic [4:0]  half_re;
     logic [4:0]  half_im;
-    logic [13:0] value_re;
-    logic [13:0] value_im;
     logic [13:0] decided_digits;
     logic [27:0] slice_value;
     logic [9:0]  slice_label;
 
     assign half_re        = symbol_half(slice_re[20:8]);
     assign half_im        = symbol_half(slice_im[20:8]);
-    assign value_re       = value_saturate(slice_re);
-    assign value_im       = value_saturate(slice_im);
     assign decided_digits = {symbol_digits(half_im), symbol_digits(half_re)};
-    assign slice_value    = {value_im, value_re};
+    assign slice_value    = {value_saturate(slice_im), value_saturate(slice_re)};
     assign slice_label    = {symbol_gray(half_im), symbol_gray(half_re)};
 
     // ------------------------------------------------------------------------
@@ -178,8 +188,8 @@ module msp_detector (
     always_ff @(posedge gclk) begin
         if (slice_layer4) begin
             term_q    <= terms_q[32 * 5 +: 32];
-            symbol_q  <= decided_digits;
-            symbol3_q <= decided_digits;
+            symbol_q  <= top_digits;
+            symbol3_q <= top_digits;
         end else if (slot_q[1]) begin
             term_q    <= terms_q[32 * 4 +: 32];
         end else if (slice_layer3) begin
@@ -282,8 +292,8 @@ module msp_detector (
 
     always_ff @(posedge gclk) begin
         if (slice_layer4) begin
-            layer4_value_q <= slice_value;
-            layer4_label_q <= slice_label;
+            layer4_value_q <= top_value;
+            layer4_label_q <= top_label;
         end
         if (slice_layer3) begin
             drop_late_q <= drop_copy_q;

@@ -56,6 +56,7 @@ module msp_top #(
     logic rst;
     logic rst_next;
     logic apb_rst;
+    logic apb_rst_next;
 
     msp_reset_sync u_core_reset_sync (
         .clk      (clk),
@@ -68,7 +69,7 @@ module msp_top #(
         .clk      (apb_pclk),
         .reset_n  (apb_presetn),
         .rst      (apb_rst),
-        .rst_next ()
+        .rst_next (apb_rst_next)
     );
 
     // ------------------------------------------------------------------------
@@ -357,6 +358,7 @@ module msp_top #(
     ) u_regs (
         .apb_pclk             (apb_pclk),
         .apb_rst              (apb_rst),
+        .apb_rst_next         (apb_rst_next),
         .apb_psel             (apb_psel),
         .apb_penable          (apb_penable),
         .apb_pwrite           (apb_pwrite),

@@ -49,6 +49,15 @@ module msp_tb;
   localparam int CLEAR_OFFSETS    = 32;
   localparam int COMMIT_OFFSETS   = 12;
 
+  // Spacing sweep: every spacing from VECTOR_GAP up to past the pipeline
+  // depth, so that the longest ones leave no other vector in flight
+  localparam int SPACING_MAX      = 40;
+  localparam int SPACING_ROUNDS   = 6;
+
+  // APB reset sweep
+  localparam int APB_PROBES       = 16;
+  localparam int APB_FALL_PHASES  = 3;
+
   // pf_ready patterns
   localparam int PF_HIGH          = 0;
   localparam int PF_LOW           = 1;
@@ -640,8 +649,10 @@ module msp_tb;
     end
   endfunction
 
-  // APB reset: no response from the edge after the synchronized reset rises
-  // until the edge after it falls
+  // The synchronized APB reset rises at edge 3 after apb_presetn falls and
+  // falls at edge 6 after it rises, counting the first edge that samples the
+  // change as edge 1. No response from the edge after it rises until the edge
+  // after it falls.
   always @(posedge apb_pclk) begin
     apb_edge_count++;
     if (!apb_presetn) begin
@@ -652,7 +663,7 @@ module msp_tb;
       apb_low_run = 0;
       apb_rise_edge = apb_edge_count;
     end
-    if (apb_edge_count >= apb_fall_edge + 4 && (apb_low_run > 0 || apb_edge_count <= apb_rise_edge + 6) &&
+    if (apb_edge_count >= apb_fall_edge + 3 && (apb_low_run > 0 || apb_edge_count <= apb_rise_edge + 6) &&
         (apb_pready || apb_pslverr))
       fail("APB response while the APB domain is in reset");
   end
@@ -1434,6 +1445,167 @@ module msp_tb;
     expect_bitmap(VALID_ADDRESS, all_blocks, "VALID");
     check_frames_final(all_blocks);
     expect_counters();
+
+    apb_reset_sweep();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: APB reset across one transfer
+  // --------------------------------------------------------------------------
+
+  // Edges count from the one that samples the setup phase as edge 0, and
+  // apb_presetn falls fall_delay into the cycle that ends at edge fall_cycle.
+  // The APB reset is then asserted at edge fall_cycle + 2. An answer up to
+  // that edge ends the transfer normally, and from the next edge to the
+  // release edge neither PREADY nor PSLVERR may be seen. The master keeps the
+  // access phase up to the assertion edge, as one reset by the same input
+  // through the same synchronizer would.
+  task automatic apb_reset_try(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               input int fall_cycle, input real fall_delay, input int width,
+                               output bit completed);
+    bit active;
+    bit slave_error;
+    logic [31:0] read_data;
+    int late_edge;
+    logic [33:0] late_response;
+    string kind;
+
+    kind = write ? "write" : "read";
+    while (apb_lock)
+      @(negedge apb_pclk);
+    apb_lock = 1'b1;
+    completed = 1'b0;
+    late_edge = -1;
+    @(posedge apb_pclk);
+    fork
+      begin
+        #(fall_cycle * apb_period + fall_delay);
+        apb_presetn = 1'b0;
+        repeat (width) @(posedge apb_pclk);
+        @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+      end
+      begin
+        @(negedge apb_pclk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = data;
+        @(posedge apb_pclk);
+        @(negedge apb_pclk);
+        apb_penable = 1'b1;
+        active = 1'b1;
+
+        // Up to the release edge, fall_cycle + width + 5
+        for (int e = 1; e <= fall_cycle + width + 5; e++) begin
+          @(posedge apb_pclk);
+          if (e > fall_cycle + 2) begin
+            if ((apb_pready || apb_pslverr) && late_edge < 0) begin
+              late_edge = e;
+              late_response = {apb_pready, apb_pslverr, apb_prdata};
+            end
+          end else if (active && apb_pready) begin
+            completed = 1'b1;
+            slave_error = apb_pslverr;
+            read_data = apb_prdata;
+          end
+          if (active && (completed || e == fall_cycle + 2)) begin
+            @(negedge apb_pclk);
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+            active = 1'b0;
+          end
+        end
+      end
+    join
+    apb_lock = 1'b0;
+
+    if (late_edge >= 0)
+      fail($sformatf("APB %s of %h, APB reset asserted at edge %0d: PREADY %b PSLVERR %b PRDATA %h at edge %0d",
+                     kind, address, fall_cycle + 2, late_response[33], late_response[32], late_response[31:0],
+                     late_edge));
+    if (completed && (slave_error || read_data != (write ? 32'h0 : ID_VALUE)))
+      fail($sformatf("APB %s of %h ended before the APB reset with PSLVERR %b PRDATA %h",
+                     kind, address, slave_error, read_data));
+  endtask
+
+  // apb_presetn falls in every cycle of a read of ID and of a write of
+  // CONTROL, from the setup phase through the longest transfer seen to one
+  // cycle after it, at APB_FALL_PHASES points of the cycle. The transfer
+  // after each release starts in the first cycle out of reset and reads a
+  // register other than the one just cut, so a late answer to the cut
+  // transfer cannot pass for it.
+  task automatic apb_reset_sweep();
+    logic [31:0] control;
+    logic [31:0] written;
+    logic [31:0] value;
+    bit slave_error;
+    bit cut;
+    bit completed;
+    int longest;
+    int span;
+    int tries;
+    int ended [2];
+    int abandoned [2];
+    string kind;
+    string outcome;
+
+    // Longest transfer, counted in edges from the setup phase to PREADY
+    longest = 0;
+    for (int n = 0; n < APB_PROBES; n++) begin
+      @(negedge apb_pclk);
+      span = int'(apb_edge_count);
+      apb_transfer(1'b0, ID_ADDRESS, '0, value, slave_error, cut, 1'b1);
+      span = int'(apb_edge_count) - span - 1;
+      if (cut || slave_error || value != ID_VALUE)
+        fail($sformatf("read of ID returned %h, PSLVERR %b", value, slave_error));
+      if (span > longest)
+        longest = span;
+    end
+    read_register(CONTROL_ADDRESS, control);
+
+    tries = 0;
+    for (int write = 0; write < 2; write++) begin
+      kind = write ? "write" : "read";
+      ended[write] = 0;
+      abandoned[write] = 0;
+      for (int fall_cycle = 0; fall_cycle <= longest + 1; fall_cycle++)
+        for (int phase = 0; phase < APB_FALL_PHASES; phase++) begin
+          written = control == 32'h1 ? 32'h2 : 32'h1;
+          apb_reset_try(write, write ? CONTROL_ADDRESS : ID_ADDRESS, written, fall_cycle,
+                        (phase + 0.5) * apb_period / APB_FALL_PHASES, 2 + tries % 3, completed);
+          tries++;
+          outcome = completed ? "ended before" : "cut by";
+          if (completed)
+            ended[write]++;
+          else
+            abandoned[write]++;
+
+          // First transfer out of reset
+          apb_transfer(1'b0, write ? ID_ADDRESS : CONTROL_ADDRESS, '0, value, slave_error, cut);
+          if (cut || slave_error || value != (write ? ID_VALUE : control))
+            fail($sformatf("first read after an APB reset at edge %0d of a %s returned %h, PSLVERR %b",
+                           fall_cycle + 2, kind, value, slave_error));
+
+          // A write cut by the reset lands whole or not at all
+          if (write) begin
+            read_register(CONTROL_ADDRESS, value);
+            if (value != written && (completed || value != control))
+              fail($sformatf("CONTROL reads %h after a write of %h %s an APB reset, was %h",
+                             value, written, outcome, control));
+            control = value;
+          end
+        end
+    end
+    $display("APB reset sweep: longest transfer %0d edges, %0d tries", longest, tries);
+    $display("reads %0d ended and %0d cut, writes %0d ended and %0d cut", ended[0], abandoned[0], ended[1],
+             abandoned[1]);
+    if (abandoned[0] == 0 || ended[0] == 0 || abandoned[1] == 0 || ended[1] == 0)
+      fail("the APB reset sweep did not cross the end of the transfer");
+
+    write_register(CONTROL_ADDRESS, 32'h3);
+    expect_register(CONTROL_ADDRESS, 32'h3);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1963,6 +2135,80 @@ module msp_tb;
     for (int n = 0; n < 8; n++)
       queue_vector(165, home_sample(BOTH_SIGNS_SLOT, n));
     wait_vectors_done();
+
+    vector_spacing(blocks, slots);
+    expect_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: vector spacing
+  // --------------------------------------------------------------------------
+
+  // Each round takes one vector at every spacing from VECTOR_GAP to
+  // SPACING_MAX edges after the one before, in shuffled order, with rx_valid
+  // low in between. Blocks and samples are drawn from the valid blocks given.
+  task automatic vector_spacing(input int blocks [$], input int slots [$]);
+    int spacings [$];
+    int k;
+    int sample;
+    longint previous;
+    int taken;
+
+    // Lead vector, taken at once
+    wait_vectors_done();
+    previous = last_accept_edge;
+    present_vector(blocks[0], home_sample(slots[0], 0));
+    do
+      @(negedge clk);
+    while (last_accept_edge == previous);
+
+    taken = 0;
+    for (int round = 0; round < SPACING_ROUNDS; round++) begin
+      spacings.delete();
+      for (int spacing = VECTOR_GAP; spacing <= SPACING_MAX; spacing++)
+        spacings.push_back(spacing);
+      spacings.shuffle();
+      foreach (spacings[i]) begin
+        k = $urandom_range(blocks.size() - 1);
+        if (slots[k] < SLOTS)
+          sample = $urandom_range(SAMPLES - 1);
+        else
+          sample = home_sample(slots[k], $urandom_range(SPECIAL_SAMPLES - 1));
+
+        // Offered for edge previous + spacing
+        previous = last_accept_edge;
+        do
+          @(negedge clk);
+        while (edge_count + 1 < previous + spacings[i]);
+        rx_block = 8'(blocks[k]);
+        west_sample = sample;
+        rx_data = sample_table[sample];
+        rx_valid = 1'b1;
+
+        // Taken at that edge
+        do
+          @(negedge clk);
+        while (last_accept_edge == previous && edge_count < previous + spacings[i] + VECTOR_GAP);
+        if (last_accept_edge == previous + spacings[i])
+          taken++;
+        else
+          fail($sformatf("vector offered for %0d edges after the one before was taken after %0d",
+                         spacings[i], last_accept_edge - previous));
+      end
+    end
+    wait_vectors_done();
+    $display("vector spacing: %0d of %0d vectors taken at their spacing, %0d to %0d edges", taken,
+             SPACING_ROUNDS * (SPACING_MAX - VECTOR_GAP + 1), VECTOR_GAP, SPACING_MAX);
+  endtask
+
+  task automatic run_vector_spacing();
+    int blocks [$] = '{180, 181};
+    int slots [$] = '{3, 17};
+
+    pf_mode = PF_HIGH;
+    decompose(blocks, slots);
+    wait_status(32'h7);
+    vector_spacing(blocks, slots);
     expect_counters();
   endtask
 
@@ -2240,11 +2486,13 @@ module msp_tb;
       "idle":              run_idle();
       "reset_core":        run_reset_core();
       "reset_apb":         run_reset_apb();
+      "apb_reset_sweep":   apb_reset_sweep();
       "r1_selection":      run_r1_selection();
       "r2_apb_reset":      run_r2_apb_reset();
       "r3_degenerate":     run_r3_degenerate();
       "r4_first_cycle":    run_r4_first_cycle();
       "r5_feedback_reset": run_r5_feedback_reset();
+      "vector_spacing":    run_vector_spacing();
       "r7_alternating":    run_r7_alternating();
       "r11_backpressure":  run_r11_backpressure();
       "r12_mixed_set":     run_r12_mixed_set();
