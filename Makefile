@@ -15,6 +15,11 @@ LOGS    := $(BUILD)/logs/asap7/msp/base
 REPORTS := $(BUILD)/reports/asap7/msp/base
 OBJECTS := $(BUILD)/objects/asap7/msp/base
 STAMPS  := $(BUILD)/stamps
+
+# The late change builds beside the base revision, in a folder of its own.
+ECO_DIR    := build/eco
+ECO_BUILD  ?= $(CURDIR)/$(ECO_DIR)
+ECO_STAMPS := $(ECO_BUILD)/stamps
 VIEWS   := $(BUILD)/views
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -29,7 +34,7 @@ SIGNOFF = signoff run signoff/msp.toml -j $(NUM_CORES)
         utilization-final vt-share idle-power idle-power-case pictures clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views
+all: final eco views
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -176,11 +181,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff-msp
 	$(MAKE) --no-print-directory handoff-msp_eco
 
-# The base revision's views alone, after the flow as part of all. The late
-# change has no layout yet, and the SRAM figures need the sign-off run, which
-# itself follows all.
-views: $(STAMPS)/final.done
+# The views of both revisions, as part of all. The SRAM figures and the
+# checksums need the sign-off runs, so make handoff comes after make signoff.
+views: $(STAMPS)/final.done $(ECO_STAMPS)/layout.done
 	$(MAKE) --no-print-directory handoff-views-msp
+	$(MAKE) --no-print-directory handoff-views-msp_eco
 
 # OpenSTA passes no rising edge through a clock gate whose scan enable is
 # held at 1, which left every gated register untimed in the shift mode. So
@@ -310,6 +315,9 @@ XCHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
 
 scan-shift: $(STAMPS)/final.done
 	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --work $(SIM_WORK)/scan
+
+scan-shift-eco: $(ECO_STAMPS)/layout.done
+	python3 scripts/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --work $(SIM_WORK)/scan_eco
 
 # The case cuts chain 3 at its hundredth flop in a copy of the netlist, so
 # that chain must fail and every other chain pass.
@@ -480,10 +488,17 @@ ci-flow:
 ci-eco: eco-rtl
 	signoff run signoff/msp_eco.toml -j $(CI_ECO_CORES) --out $(CI_OUT)/ci_eco --only lock,design,bench
 
+# Both revisions are judged and every own check runs, whatever fails first,
+# and the target fails if anything did. The hand-off follows, since its SRAM
+# figures come from the sign-off runs.
 signoff: all
-	$(SIGNOFF)
-	$(MAKE) --no-print-directory check-floorplan scan-shift scan-shift-case \
-	  reset-xcheck reset-xcheck-case measure measure-cases idle-power-case pictures
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(SIGNOFF_ECO) || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan scan-shift scan-shift-eco scan-shift-case \
+	  reset-xcheck reset-xcheck-case measure measure-cases idle-power-case pictures || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 model:
 
@@ -497,12 +512,10 @@ clean:
 # The frozen sources stay as they are. The late change is a patch applied to a
 # copy of rtl/ and tb/, with a design description that names the copy. The
 # testbench patch adds the runs that only the late change passes.
-ECO_DIR      := build/eco
 ECO_PATCH    := eco/msp_eco.patch
 ECO_TB_PATCH := eco/msp_eco_tb.patch
 SIGNOFF_ECO   = signoff run signoff/msp_eco.toml -j $(NUM_CORES)
 
-ECO_BUILD    ?= $(CURDIR)/$(ECO_DIR)
 ECO_RESULTS  := $(ECO_BUILD)/results
 ECO_LOGS     := $(ECO_BUILD)/logs
 ECO_REPORTS  := $(ECO_BUILD)/reports
@@ -519,7 +532,29 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_LOGS) REPORTS_DIR=$(ECO_REPORTS) \
            OBJECTS_DIR=$(ECO_BUILD)/objects
 
-.PHONY: eco-rtl eco-ci eco-signoff eco eco-synth eco-layout
+.PHONY: eco-rtl eco-ci eco-signoff eco eco-synth eco-layout scan-shift-eco
+
+# make eco reruns a step when the content of its inputs, or the base
+# revision's layout, changes. eco-synth and eco-layout run their step
+# whatever the stamps say.
+INPUTS_eco_synth   ?= $(ECO_PATCH) $(ECO_TB_PATCH) $(INPUTS_synth)
+INPUTS_eco_layout  ?= flow/eco_change.tcl flow/eco_cones.py
+
+$(ECO_STAMPS)/layout.hash: $(ECO_STAMPS)/synth.hash $(STAMPS)/final.hash
+
+$(ECO_STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_eco_$*) /dev/null; cat $(filter %.hash,$^) /dev/null; } \
+	  | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
+	$(MAKE) --no-print-directory eco-synth
+	touch $@
+
+$(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.hash $(ECO_STAMPS)/synth.done $(STAMPS)/final.done
+	$(MAKE) --no-print-directory eco-layout
+	touch $@
 
 # The patches must apply exactly, without fuzz, so that a frozen source they
 # no longer fit stops the build here.
@@ -553,8 +588,7 @@ eco-layout:
 	$(ORFS_ECO) do-gds
 	$(ECO_CONES) --check --base $(ECO_RESULTS)/6_final.v | tee $(ECO_LOGS)/6_eco_check.log
 
-eco: eco-synth
-	$(MAKE) --no-print-directory eco-layout
+eco: $(ECO_STAMPS)/layout.done
 
 eco-ci: eco-rtl
 	$(SIGNOFF_ECO) --only lock,design,bench,mutants,coverage

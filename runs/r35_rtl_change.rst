@@ -1,0 +1,94 @@
+r35: RTL change after the freeze, and a new layout of both revisions
+====================================================================
+
+Reason
+------
+
+The RTL is frozen, so the reason for this change is recorded here. A report
+against the frozen RTL (commit ``35d2bee``) gave two faults, each with its
+input and the rule it breaks.
+
+Detector. Vectors may be accepted any number of cycles apart from 8 up
+(interface specification, section 4.1). The report wrote block 5 with H = 511
+on the diagonal, accepted a vector at edge A with every antenna at 3 + 3j and
+a second one at A + 9 with every antenna at -29 + 17j. Stream 0 (layer 1) of
+the first vector read label 0x140 and value (-5995, -888), the second vector's
+layer-4 result, where the model gives 0x128 and (-91, -280). Spacings of 8
+and of 10 to 40 cycles were right.
+
+APB reset. While the APB domain is in reset, ``apb_pready`` and
+``apb_pslverr`` are low (interface specification, section 9.2). A read of ID
+whose answer fell on the edge that asserts the APB reset gave ``apb_pready``
+1, ``apb_pslverr`` 0 and 0x4D535031 in the first cycle of the reset.
+
+Causes and change
+-----------------
+
+The detector had one slicer for all four layers, and its input select took
+the equalizer's layer 4 whenever ``eqd_first`` was high. Layer 1 is sliced at
+E22, which is the next vector's ``eqd_first`` cycle when the vectors are 9
+cycles apart. Layer 4 now has a slicer of its own on lane A, and the loop's
+slicer reads only the cancellation register. Every resource of the loop was
+checked against a second vector d cycles later, d from 8 up: only the slicer
+was used by both. The specification, section 4.3, gives the table of load and
+last-read edges.
+
+The APB slave's ``req_q``, ``pready_q``, ``pslverr_q`` and ``prdata_q``
+cleared from ``apb_rst``, the synchronizer's registered output, so they could
+still load an answer at the assertion edge. They now clear from ``apb_rst``
+or ``apb_rst_next``, as the core's port flops do from ``rst_next``. No other
+port flop of the block cleared from the registered reset alone.
+
+Tests
+-----
+
+Two sweeps were added to the top-level testbench. ``vector_spacing`` (at the
+end of ``r7_alternating``) accepts vectors at every spacing from 8 to 40
+cycles in six shuffled rounds and checks every decision against the model.
+``apb_reset_sweep`` (at the end of ``reset_apb``) drops ``apb_presetn`` in
+every APB cycle of a read and of a write, at three points of the cycle, and
+checks that ``apb_pready`` and ``apb_pslverr`` stay low from the assertion
+edge to the release. The bench's APB reset monitor started one edge late and
+now starts at the assertion. The results on both RTL versions are below.
+
+=====================  ======================  ==============
+Run                    RTL of ``35d2bee``      Changed RTL
+=====================  ======================  ==============
+``vector_spacing``     6 errors (stream 0)     pass
+``r7_alternating``     6 errors                pass
+``apb_reset_sweep``    12 errors               pass
+``reset_apb``          13 errors               pass
+Other 10 runs          pass                    pass
+=====================  ======================  ==============
+
+A line from each failing run on the old RTL:
+
+.. code-block:: text
+
+   ERROR edge 7230 ... vector_spacing: block 180 sample 75 accepted at edge 7207: decision c6328da092_..., expected ...c6328da2cb_... (slot 3)
+   ERROR ... APB read of 000, APB reset asserted at edge 4: PREADY 1 PSLVERR 0 PRDATA 4d535031 at edge 5
+
+On the changed RTL, ``signoff run signoff/msp.toml --only lock,design,bench``
+passed (bench 16 of 16 items). The late change's patches apply to the changed
+sources without fuzz.
+
+Synthesis of the changed RTL gives 129,416 cells (128,397 for ``35d2bee``),
+the detector 5,545.
+
+New layout
+----------
+
+Both revisions are laid out again from the changed RTL, by the stages of
+``make signoff`` from an empty build, with the flow scripts of r33 and r34
+and no other change. The stages reached in this record are below, at 10 to
+12 threads.
+
+===============================  ==========  ==============================
+Stage                            Minutes     Result
+===============================  ==========  ==============================
+Synthesis to placement           16          placed
+Clock tree and its repair        9           180 hold buffers (RSZ-0064)
+===============================  ==========  ==============================
+
+The layout figures of r33 and r34 are of the RTL of ``35d2bee`` and do not
+describe this RTL.

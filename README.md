@@ -11,9 +11,18 @@ SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, t
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen.
+The design is **not signed off**. The RTL is frozen, and was changed after the freeze for two faults found by report
+(`runs/r35_rtl_change.rst`): the detector gave a wrong layer-1 decision when the next vector came 9 cycles later,
+and `apb_pready` could be high in the first cycle of an APB reset. The testbench now sweeps both (vector spacings of
+8 to 40 cycles against the model, and the APB reset's fall over every cycle of a transfer); both sweeps failed on the
+RTL before the change and pass on it.
 
-Latest whole sign-off: **r33** (`runs/r33_clock_split.rst`): r28's routed layout (the route stage of commit
+No layout of the changed RTL has been signed off yet. The layouts r33 and r34 and every layout figure below are of the
+RTL of commit `35d2bee`, before the change; the testbench figures hold for both RTL versions. Both revisions are
+being laid out again from the changed RTL (r35), by the stages of `make signoff` from an empty build. The stages
+reached are in the run record.
+
+Last whole sign-off, of the RTL of `35d2bee`: **r33** (`runs/r33_clock_split.rst`): r28's routed layout (the route stage of commit
 `acb9ed9`) with the repair on the routed database of this commit (`make repair`, `MSP_ROUTE_ECO = 1`). That
 stage now splits the one long clock net of the tree first (`flow/clock_split.tcl`: a buffer at the centre of
 its 14 leaf buffers, 118 um from the branch buffer that drove them), then repairs slew with a 15% margin, hold and
@@ -73,7 +82,7 @@ pins, pin order, outline, clock tree, layers V7 to M9 against r33) and the goals
 (`make handoff-msp_eco`) were built from r34's layout; their timing summary reads sign-off's +3.3 ps at SS and
 +8.4 / +11.7 / +4.7 ps of hold. Neither revision passes, so release 1.0 is not declared.
 
-CI (`make ci`) ran in 1,016 s on the landing of commit `e5528b5`, within the aim of 20 minutes.
+CI (`make ci`) ran in 1,048 s on the landing of commit `35d2bee`, within the aim of 20 minutes.
 
 ## Closed and open
 
@@ -88,6 +97,9 @@ Closed:
   and on the routed netlist (`gatesim`, r28).
 - RTL freeze at `NUM_ROTATORS` = 1, with the outline fixed from the frozen netlist: core 269.46 x 224.64 um, die
   273.78 x 228.96 um, 53.0% starting utilization at 1.2:1 (derivation in the specification, section 9.1).
+- RTL change after the freeze (r35): layer 4 of the detector has a slicer of its own, so vectors may come at any
+  spacing from 8 cycles up, and the APB slave's port flops clear from the synchronizer's `rst_next`, so no answer
+  comes in the first cycle of an APB reset. Each has a testbench sweep that failed before the change.
 - The power grid from a drop budget (specification, section 11; r16) and its bump sites: static drop VDD 2.92%,
   VSS 2.89% (r33); the grid's DRC rules clean.
 - The flow through GDS with scan in nine chains, the clock tree with the SRAM clock pins hung ahead of their
@@ -111,7 +123,11 @@ Closed:
 - Hand-off views of both revisions (`make handoff-msp` on r33's layout, `make handoff-msp_eco` on r34's): GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC of both modes, pin order by query, timing reports and the SRAM power figures used.
 
-Open (each with its row in `signoff/pending`):
+Open:
+- The layout and sign-off of both revisions from the changed RTL (r35), with the hand-off views, the scan shift
+  and the own measurements on them. Until then the rows of `signoff/pending` are r33's and r34's.
+
+Open on r33 and r34 (each with its row in `signoff/pending`):
 - Signal slew at SS: 10 pins over 0.32 ns (r33; worst 0.349 ns at `u_engine/block_context[0].unit/_31019_/A1`),
   on long nets between the store and the engine or the intake. The repair on the routed database asked 15% below
   the limit on r28's wires; these nets went over on the new wires when the whole block was routed again after it.
@@ -151,9 +167,10 @@ The test command is `make ci`. The targets are listed below.
 |---|---|
 | `make ci` | Three parts side by side: sign-off lock, design, testbench, mutants and coverage; the flow through placement, early sign-off on the placed database, the floorplan check and its failing case; the late change's lock, design and testbench |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make final` | Flow stages; a stage reruns when the content of its inputs or of the stage before it changes. `route` is global routing with the port pass and the repair on the global routes (`MSP_GRT_ECO = 0` skips the repair), then detailed routing (its result kept as `5_2_route_drt.odb`); `repair` is the extraction, the repair on the routed database and its detailed route (`MSP_ROUTE_ECO = 0` skips them; `MSP_ECO_ROUTE_MODE = all`, the default, routes every net again from its guides, `changed` only the changed nets; `MSP_ECO_CHANGED_RC = placement`, the default, times the nets that the repair changes by a Steiner estimate and routes the block globally again before the detailed route, `none` by wire load), then fill |
-| `make` | Every stage to GDS and the hand-off views |
-| `make signoff` | Every stage, the whole sign-off run, the floorplan check, the scan shift and reset simulations and the own measurements, each with its failing case, and the layout pictures |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order and timing reports of both revisions in `build/handoff/`, from their routed databases |
+| `make` | Both revisions: every stage of the base revision to GDS, the late change's synthesis and its layout on the base database (`make eco`), and the hand-off views of both, without the SRAM figures and checksums |
+| `make signoff` | All of `make`, then the whole sign-off run of each revision (`signoff/msp.toml`, `signoff/msp_eco.toml`), the floorplan check, the scan shift through all nine chains on both layouts, the reset simulation and the own measurements, each with its failing case, the layout pictures, and `make handoff`; it fails if any of them fails |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order, timing reports, SRAM power figures and checksums of both revisions in `build/handoff/`, from their routed databases and sign-off runs |
+| `make eco` | The late change's synthesis (`eco-synth`) and its layout on the base revision's routed database (`eco-layout`), each rerun when the content of its inputs or of the base layout changes; `make eco-synth` and `make eco-layout` run their step regardless |
 | `make eco-rtl` | The late change's sources: the patches of `eco/` applied to a copy in `build/eco` |
 | `make pictures` | Pictures of the routed layout (M2 to M7), whole and the south channels, in `build/pictures/` |
 | `python3 model/engine.py --check` | Engine model self-check; `python3 model/engine.py` also writes `rtl/msp_engine_microcode.sv` |
