@@ -33,9 +33,12 @@ repair. The chip must link and time them with the kit's NLDM libraries of all
 three (``asap7sc7p5t_*_{L,R,SL}VT_{SS,TT,FF}_nldm``) and with the libraries of
 the two fakeram macros.
 
-The design is not signed off. The last whole sign-off run of the base
-revision (run r33) judged the layout repaired on the routed database, with
-its long clock net split. Every
+The design is not signed off. The RTL was changed after runs r33 and r34 (run
+r35: the detector's layer-4 slicer and the APB reset of the port flops), and
+no layout of the changed RTL has been signed off yet, so the layout, timing
+and power figures in these notes are of the RTL before the change. The last
+whole sign-off run of the base revision (run r33) judged the layout repaired
+on the routed database, with its long clock net split. Every
 item it left open is listed in section 10. Each measured figure in these notes names the run it comes from.
 The SRAM macros have a typical view only, so every figure that rests on them
 (their power, the static drop and timing on paths to and from the macros) is
