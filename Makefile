@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SIGNOFF = signoff run signoff/msp.toml -j $(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route repair final views ci ci-sources ci-flow ci-eco signoff model \
+.PHONY: all synth floorplan place cts route repair fix final views ci ci-sources ci-flow ci-eco signoff model \
         check-floorplan check-floorplan-case scan-shift scan-shift-case \
         reset-xcheck reset-xcheck-case measure measure-cases utilization \
         utilization-final vt-share idle-power idle-power-case pictures clean FORCE
@@ -52,6 +52,7 @@ INPUTS_place     ?= flow/place.tcl flow/place_repair.tcl flow/channel_clear.tcl 
 INPUTS_cts       ?= flow/cts_pre.tcl flow/cts.tcl flow/cts_ports.tcl flow/hold_cells.tcl
 INPUTS_route     ?= flow/hold_cells.tcl flow/grt_ports.tcl flow/cts_ports.tcl flow/eco.tcl flow/route_ports.tcl
 INPUTS_repair    ?= flow/hold_cells.tcl flow/route_rcx.tcl flow/clock_split.tcl flow/route_eco.tcl flow/eco.tcl flow/route_ports.tcl flow/cts_ports.tcl
+INPUTS_fix       ?= flow/route_rcx_fix.tcl flow/route_fix.tcl
 INPUTS_final     ?=
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
@@ -59,7 +60,8 @@ $(STAMPS)/place.hash:     $(STAMPS)/floorplan.hash
 $(STAMPS)/cts.hash:       $(STAMPS)/place.hash
 $(STAMPS)/route.hash:     $(STAMPS)/cts.hash
 $(STAMPS)/repair.hash:    $(STAMPS)/route.hash
-$(STAMPS)/final.hash:     $(STAMPS)/repair.hash
+$(STAMPS)/fix.hash:       $(STAMPS)/repair.hash
+$(STAMPS)/final.hash:     $(STAMPS)/fix.hash
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -77,6 +79,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
 repair:    $(STAMPS)/repair.done
+fix:       $(STAMPS)/fix.done
 final:     $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -107,8 +110,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # The repair on the routed database (flow/route_eco.tcl) runs in a session of
 # its own, from the router's result and its extraction (flow/route_rcx.tcl,
 # in another session, since the extraction rewrites the wires it reads), and
-# writes 5_2_route.odb for the fill step. MSP_ROUTE_ECO = 0 sends the
-# router's result to fill as it is.
+# its result is kept as 5_2_route_repaired.odb. MSP_ROUTE_ECO = 0 passes the
+# router's result on as it is.
 MSP_ROUTE_ECO ?= 1
 
 $(STAMPS)/repair.done: $(STAMPS)/repair.hash $(STAMPS)/route.done
@@ -117,10 +120,25 @@ $(STAMPS)/repair.done: $(STAMPS)/repair.hash $(STAMPS)/route.done
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_rcx.tcl RUN_LOG_NAME_STEM=5_2_route_rcx; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco; \
 	fi
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_repaired.odb
+	touch $@
+
+# The last slew repair (flow/route_fix.tcl) buffers the nets still over the
+# slew limit on the extraction of the repaired database (flow/route_rcx_fix.tcl)
+# and routes only those nets again, then the fill step follows. MSP_ROUTE_FIX
+# = 0 sends the repaired database to fill as it is.
+MSP_ROUTE_FIX ?= 1
+
+$(STAMPS)/fix.done: $(STAMPS)/fix.hash $(STAMPS)/repair.done
+	cp $(RESULTS)/5_2_route_repaired.odb $(RESULTS)/5_2_route.odb
+	if [ "$(MSP_ROUTE_FIX)" = 1 ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_rcx_fix.tcl RUN_LOG_NAME_STEM=5_2_route_rcx_fix; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix; \
+	fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/repair.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/fix.done
 	$(ORFS) do-finish do-gds
 	touch $@
 

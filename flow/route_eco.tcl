@@ -15,6 +15,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# load_design applies no don't-use list, so the flow's is applied here, as
+# every stage script of the flow applies it.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The router's arguments, as the flow's detailed route step builds them
 set additional_args ""
 append_env_var additional_args dbProcessNode -db_process_node 1

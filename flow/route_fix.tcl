@@ -1,0 +1,431 @@
+# ============================================================================
+# route_fix.tcl        Last slew repair on the routed database
+# ============================================================================
+
+# Run after flow/route_eco.tcl, whose new route of the whole block moves
+# long nets, and before the fill step, in a session of its own, with the
+# extraction of flow/route_rcx_fix.tcl (5_2_route_fix.spef). Only the nets
+# that the repair changed are routed again; every other wire stays as it is.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set spef  $::env(RESULTS_DIR)/5_2_route_fix.spef
+if { ![file exists $spef] } {
+  error "no extraction of the routed database ($spef): flow/route_rcx_fix.tcl writes it in a session of its own"
+}
+
+# The session reads no stage script, so the flow's list is applied here.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Router arguments, as route_eco.tcl builds them
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append additional_args " -verbose 1"
+set ::all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt] \
+  $additional_args {-drc_report_iter_step 5}]
+
+# The repair times the nets that it changes on Steiner trees, and their
+# routes come out longer, so it asks for 10% under the limit.
+set slew_margin [expr { [info exists ::env(MSP_FIX_SLEW_MARGIN)] ? $::env(MSP_FIX_SLEW_MARGIN) : 10 }]
+
+proc fix_read_spef { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The pins over their slew limit at any corner, each with its corner, slew
+# and limit, from the checker's own report.
+proc fix_slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -verbose
+  set text [sta::redirect_string_end]
+  return [regexp -all -inline \
+    {Pin (\S+) [\^v] \(corner (\S+)\)\s+max slew\s+(\S+)\s+slew\s+(\S+)} $text]
+}
+
+# Each net's wire data, entry by entry, to tell later which wires changed.
+proc fix_wire_data { block } {
+  set data [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    set entries {}
+    if { $wire ne "NULL" } {
+      set count [$wire length]
+      for {set i 0} {$i < $count} {incr i} {
+        lappend entries [$wire getOpcode $i] [$wire getData $i]
+      }
+    }
+    dict set data [$net getName] [join $entries]
+  }
+  return $data
+}
+
+# Each net's pins with their cells' masters and places, as eco.tcl takes them
+proc fix_net_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# A wire's paths carry their type. The router takes a net whose wire is
+# FIXED as an obstacle and never rips it up, while a ROUTED net without
+# guides is ripped up and routed again wherever it meets a violation. The
+# wire is encoded again, entry by entry, with the new type; a wire with
+# entries this does not copy is left as it is.
+proc fix_wire_type { net type } {
+  set wire [$net getWire]
+  # The decoder gives no patch rectangle to Tcl, so each is read from the
+  # raw entries: a RECT entry (opcode 14 in the low five bits) and three
+  # operands after it.
+  set rects {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if { ([$wire getOpcode $i] & 31) == 14 } {
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set entries {}
+  while { 1 } {
+    set op [$decoder next]
+    switch -- $op {
+      0 { lappend entries [list newPath [$decoder getLayer] $type] }
+      1 { lappend entries [list newPath [$decoder getJunctionValue] $type] }
+      2 { lappend entries [list newPathShort [$decoder getJunctionValue] [$decoder getLayer] $type] }
+      3 { lappend entries [list newPathVirtualWire [$decoder getJunctionValue] [$decoder getLayer] $type] }
+      4 { lappend entries [concat addPoint [$decoder getPoint]] }
+      5 { lappend entries [concat addPoint [$decoder getPoint_ext]] }
+      6 { lappend entries [list addVia [$decoder getVia]] }
+      7 { lappend entries [list addTechVia [$decoder getTechVia]] }
+      8 {
+        lappend entries [concat addRect [lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      9 { lappend entries [list addITerm [$decoder getITerm]] }
+      10 { lappend entries [list addBTerm [$decoder getBTerm]] }
+      11 { lset entries end [concat [lindex $entries end] [list [$decoder getRule]]] }
+      12 { break }
+      default { return 0 }
+    }
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach entry $entries {
+    $encoder {*}$entry
+  }
+  $encoder end
+  return 1
+}
+
+proc fix_report { title } {
+  puts "$title:"
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      if { $path ne "" } {
+        puts [format "  %-5s %-3s worst %7.1f at %s" $corner $side [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  puts "  [sta::max_slew_violation_count] pins over their slew limit"
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the extraction
+# ----------------------------------------------------------------------------
+
+# Read as eco_constrain in eco.tcl reads it: the SDC picks its port budgets'
+# reference registers from the arrivals that it sees, so it is read with the
+# wires annotated, and the SPEF again after it.
+fix_read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(MSP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+fix_read_spef $spef
+fix_report "Routed, before slew fix"
+
+set violators [fix_slew_violators]
+set nets [dict create]
+foreach {- name corner limit slew} $violators {
+  puts [format "  %-60s %-5s slew %7.1f limit %7.1f" $name $corner $slew $limit]
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set pin [get_ports -quiet $name]
+  }
+  if { $pin eq "" } {
+    utl::warn FLW 521 "Pin $name of the slew report is not found."
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if { [$db_net getSigType] in {CLOCK POWER GROUND} || [$db_net isDoNotTouch] } {
+    utl::warn FLW 522 "Net [get_full_name $net] of $name is a clock or don't-touch net and is left alone."
+    continue
+  }
+  dict set nets [get_full_name $net] $net
+}
+utl::info FLW 523 "Slew fix: [expr {[llength $violators] / 5}] pins over their limit, on [dict size $nets] nets."
+
+if { [dict size $nets] == 0 } {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set wires_before [fix_wire_data $block]
+set nets_before  [fix_net_signatures $block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] "[[$inst getMaster] getName]:[$inst getLocation]"
+}
+
+# With only the SPEF read, a net that the repair changes has no parasitics
+# and is timed by wire load (EST-0027). With the source set to placement
+# each changed net is estimated on its Steiner tree, and the nets left alone
+# keep the extraction.
+est::set_parasitics_src placement
+global_route -start_incremental
+foreach name [dict keys $nets] {
+  rsz::repair_net_cmd [dict get $nets $name] 0 $slew_margin 0
+}
+fix_report "After slew repair, changed nets estimated"
+
+# Cells that the repair left alone keep their places; new and resized cells
+# are legalized around them. Where no gap near a new cell is wide enough,
+# the cells within 5 um of it, then 20 um, may move as well: their nets
+# are then routed again with the changed ones.
+set micron [$block getDbUnitsPerMicron]
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells_before $name]
+       || [dict get $cells_before $name] ne "[[$inst getMaster] getName]:[$inst getLocation]" } {
+    set box [$inst getBBox]
+    lappend added [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach window {0 5 20} {
+  set reach [expr {round($window * $micron)}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]
+         || [dict get $cells_before $name] ne "[[$inst getMaster] getName]:[$inst getLocation]" } {
+      continue
+    }
+    set near 0
+    if { $reach > 0 } {
+      set box [$inst getBBox]
+      foreach area $added {
+        lassign $area x0 y0 x1 y1
+        if { [$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach
+             && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach } {
+          set near 1
+          break
+        }
+      }
+    }
+    if { !$near } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if { !$failed } {
+    break
+  }
+  utl::warn FLW 530 "Slew fix: no legal place for every new cell with the cells beyond $window um of them fixed."
+}
+if { $failed } {
+  error $message
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+# A net whose pins changed or moved loses its wires before the global router
+# ends its round, so that it gets guides of its own.
+set changed [dict create]
+dict for {name pins} [fix_net_signatures $block] {
+  if { [dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set changed $name 1
+}
+global_route -end_incremental
+utl::info FLW 524 "Slew fix: [dict size $changed] nets to route again."
+
+# The router routes every net that has guides, wired or not, so a net that
+# keeps its wires loses its guides, and its wire is made FIXED, so that the
+# router takes it as a neighbour and never routes it. The guides are kept
+# aside, for a net that the router needs to route again and for the
+# database written below.
+set saved_guides [dict create]
+set fixed {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  if { [fix_wire_type $net FIXED] } {
+    lappend fixed $net
+  }
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set saved_guides [$net getName] $saved
+  $net clearGuides
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    utl::warn FLW 525 "Net $name, changed by the slew fix, has no guides."
+  }
+}
+
+proc fix_restore_guides { net saved_guides } {
+  if { [llength [$net getGuides]] > 0 || ![dict exists $saved_guides [$net getName]] } {
+    return
+  }
+  foreach guide [dict get $saved_guides [$net getName]] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+}
+
+# The router can stop on a pin without an access point on a net that the
+# repair did not touch (DRT-1231, eco.tcl). That net loses its wires, gets
+# its guides back and the route is run again. The Tcl error carries only the
+# message's number, so the pin is read from the router's log.
+set retried {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$::all_args} message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt > 3 || (![regexp {\[ERROR DRT-\d+\] No access point for (\S+)/([^/ ]+) \(} $route_log -> cell pin]
+        && ![regexp {\[ERROR DRT-\d+\] Pin (\S+)/([^/ ]+) does not have access point} $route_log -> cell pin]) } {
+    error $message
+  }
+  set inst [$block findInst $cell]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+  }
+  set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm $pin] }]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "no net on $cell/$pin, named by the router"
+  }
+  set net [$iterm getNet]
+  if { [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0 } {
+    error "no access point on $cell/$pin, whose net [$net getName] was already being routed"
+  }
+  utl::warn FLW 526 "No access point on $cell/$pin, routing [$net getName] again."
+  fix_restore_guides $net $saved_guides
+  set fixed [lsearch -all -inline -not -exact $fixed $net]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend retried [$net getName]
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+foreach net $fixed {
+  fix_wire_type $net ROUTED
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    fix_restore_guides $net $saved_guides
+  }
+}
+
+set violations [drt::detailed_route_num_drvs]
+if { $violations > 0 } {
+  utl::warn FLW 527 "Slew fix: the router left $violations violations."
+}
+
+# Every wire outside the changed set must be as the session read it.
+set unchanged 0
+set moved {}
+dict for {name entries} [fix_wire_data $block] {
+  if { ![dict exists $wires_before $name] } {
+    continue
+  }
+  if { [dict get $wires_before $name] eq $entries } {
+    incr unchanged
+  } elseif { ![dict exists $changed $name] && $name ni $retried } {
+    lappend moved $name
+  }
+}
+utl::info FLW 528 "Slew fix: [dict size $changed] nets routed again, [llength $retried] more for\
+  access points, $unchanged nets with their wires as read."
+if { [llength $moved] > 0 } {
+  utl::warn FLW 529 "Slew fix: [llength $moved] nets outside the changed set have new wires, first [lindex $moved 0]."
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/drt_fix_antennas.log
+if { ![design_is_routed] } {
+  error "Design has unrouted nets."
+}
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# The extraction rewrites the wires in memory, so it comes after the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_fixed.spef
+fix_read_spef $::env(RESULTS_DIR)/5_2_route_fixed.spef
+fix_report "Routed, after slew fix"
+foreach {- name corner limit slew} [fix_slew_violators] {
+  puts [format "  %-60s %-5s slew %7.1f limit %7.1f" $name $corner $slew $limit]
+}
