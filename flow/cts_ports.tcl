@@ -204,7 +204,7 @@ if { [dict size $strays] > 0 } {
   }
   detailed_placement
   if { $port_parasitics eq "global_routing" } {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
   }
 }
 utl::info FLW 414 "[dict size $strays] groups of clock sinks more than $stray_distance um from their leaf given a buffer of their own."
@@ -489,6 +489,6 @@ for { set pass 1 } { $pass <= $port_passes } { incr pass } {
   }
   detailed_placement
   if { $port_parasitics eq "global_routing" } {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
   }
 }

@@ -9,6 +9,14 @@
 set ::port_parasitics global_routing
 source $::env(MSP_FLOW_DIR)/cts_ports.tcl
 
+# The incremental rounds of the pass may end with overflow: on r35's layout
+# the round after 16 new stray buffers stopped the stage (GRT-0116), while a
+# full global route of the same placement had none. So the rounds allow
+# congestion, and the block is routed globally again here, where overflow
+# still stops the stage.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+
 # The repair of flow/eco.tcl then runs on the global routes, with timing set
 # up as sign-off sets it and margins for what detailed routing adds, so that
 # the router starts from a layout that meets timing on its global routes.
