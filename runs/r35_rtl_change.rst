@@ -80,15 +80,40 @@ New layout
 
 Both revisions are laid out again from the changed RTL, by the stages of
 ``make signoff`` from an empty build, with the flow scripts of r33 and r34
-and no other change. The stages reached in this record are below, at 10 to
+and the changes below. The stages reached in this record are below, at 10 to
 12 threads.
 
 ===============================  ==========  ==============================
 Stage                            Minutes     Result
 ===============================  ==========  ==============================
-Synthesis to placement           16          placed
+Synthesis to placement           12          placed
 Clock tree and its repair        9           180 hold buffers (RSZ-0064)
 ===============================  ==========  ==============================
+
+The first route stage stopped in the port pass on global routes, five
+minutes in:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:   Total ... 20.38%   0 /  0 /  0
+   ...
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: global_route.tcl, 121 GRT-0116
+
+The stage's first global route had no overflow. The error came from the
+incremental round that routes the 16 new stray-clock buffers of the pass
+(``flow/cts_ports.tcl``). The same steps run again in a scratch session with
+``-allow_congestion`` gave the warning in that round and in the port round
+after it. A full global route of that placement, strays included, had no
+overflow (1,128,313 um, 59 s). So the pass's incremental rounds now allow
+congestion, and ``flow/grt_ports.tcl`` routes the block globally again after
+the pass, where overflow still stops the stage. ``cts_ports.tcl`` is an input
+of the tree stage too, so the tree was built again.
+
+The repair stage now applies the flow's don't-use list, which its session
+did not load before (``load_design`` applies none), and a new stage, ``fix``,
+repairs the pins still over the slew limit after the repair and routes only
+their nets (``flow/route_fix.tcl``).
 
 The layout figures of r33 and r34 are of the RTL of ``35d2bee`` and do not
 describe this RTL.
