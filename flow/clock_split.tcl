@@ -1,11 +1,12 @@
 # ============================================================================
-# clock_split.tcl      Long clock nets split on the routed database
+# clock_split.tcl      Long clock nets split after the tree and when routed
 # ============================================================================
 
-# Sourced by route_eco.tcl on the router's result, before the repair of
-# eco.tcl, with the extraction of flow/route_rcx.tcl at hand
-# (5_2_route_rcx.spef). It writes the SPEF that the repair reads
-# (5_2_route_eco.spef).
+# Sourced by cts.tcl once the tree is built (clock_split_placed, on placement
+# parasitics), and by route_eco.tcl on the router's result, before the
+# repair of eco.tcl, with the extraction of flow/route_rcx.tcl at hand
+# (5_2_route_rcx.spef; clock_split writes the SPEF that the repair reads,
+# 5_2_route_eco.spef).
 #
 # The tree builder leaves a branch buffer where its branch starts, not at its
 # loads. On r28 and r31 the buffer clkbuf_2_2_0_clk_regs (BUFx24) stood at
@@ -195,18 +196,11 @@ proc cs_read_file { path } {
   return $text
 }
 
-proc clock_split { rcx_spef out_spef } {
+# The clock nets to split: each with its driver's master, its loads and
+# their centre in um.
+proc cs_long_nets { block } {
   global clock_split_slew clock_split_distance
-  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-
-  # Timing as the repair sets it up (eco.tcl, eco_constrain)
-  cs_read_spef $rcx_spef
-  set ::clock_tree_built 1
-  read_sdc $::env(MSP_FUNC_SDC)
-  set_propagated_clock [all_clocks]
-  cs_read_spef $rcx_spef
-
   set splits {}
   foreach net [cs_clock_nets $block] {
     set driver [$net getFirstOutput]
@@ -250,23 +244,21 @@ proc clock_split { rcx_spef out_spef } {
     }
     lappend splits [list [$net getName] [[$dinst getMaster] getName] $loads $cx $cy]
   }
+  return $splits
+}
 
-  if { [llength $splits] == 0 } {
-    utl::info FLW 532 "No clock net split."
-    file copy -force $rcx_spef $out_spef
-    return
-  }
-
-  # The estimates of the nets before the split
-  set pre  $::env(RESULTS_DIR)/5_2_route_split_pre.spef
-  set post $::env(RESULTS_DIR)/5_2_route_split_post.spef
-  est::set_parasitics_src placement
-  estimate_parasitics -placement -spef_file $pre
-
+# A buffer at each net's loads' centre, legalized with every other cell
+# fixed. Each split gives the old net's name, the new net's name and the
+# buffer.
+proc cs_insert { block splits } {
+  set dbu [$block getDbUnitsPerMicron]
   set made {}
   foreach split $splits {
     lassign $split name master loads cx cy
-    set index [llength $made]
+    set index 0
+    while { [$block findNet clknet_split_${index}_$name] ne "NULL" || [$block findInst clkbuf_split_${index}_$name] ne "NULL" } {
+      incr index
+    }
     insert_buffer -buffer_cell $master -load_pins $loads -location [list $cx $cy] \
       -buffer_name clkbuf_split_${index}_$name -net_name clknet_split_${index}_$name
     # insert_buffer appends a number to the names it is given: the new
@@ -278,7 +270,6 @@ proc clock_split { rcx_spef out_spef } {
     lappend made [list $name [[$iterm getNet] getName] $buffer]
   }
 
-  # Only the new buffers move.
   set buffers [lmap entry $made { lindex $entry 2 }]
   set locked {}
   foreach inst [$block getInsts] {
@@ -296,6 +287,49 @@ proc clock_split { rcx_spef out_spef } {
     utl::info FLW 533 [format "Clock split buffer %s (%s) at (%.2f, %.2f) um." [$buffer getName] \
       [[$buffer getMaster] getName] [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]
   }
+  return $made
+}
+
+# After the tree is built (cts.tcl), on placement parasitics, so that the
+# port pass and every repair see the split tree.
+proc clock_split_placed { } {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set splits [cs_long_nets $block]
+  if { [llength $splits] == 0 } {
+    utl::info FLW 532 "No clock net split."
+    return
+  }
+  cs_insert $block $splits
+  estimate_parasitics -placement
+  utl::info FLW 536 "[llength $splits] clock nets split after the tree."
+}
+
+proc clock_split { rcx_spef out_spef } {
+  set block [ord::get_db_block]
+
+  # Timing as the repair sets it up (eco.tcl, eco_constrain)
+  cs_read_spef $rcx_spef
+  set ::clock_tree_built 1
+  read_sdc $::env(MSP_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  cs_read_spef $rcx_spef
+
+  set splits [cs_long_nets $block]
+  if { [llength $splits] == 0 } {
+    utl::info FLW 532 "No clock net split."
+    file copy -force $rcx_spef $out_spef
+    return
+  }
+
+  # The estimates of the nets before the split
+  set pre  $::env(RESULTS_DIR)/5_2_route_split_pre.spef
+  set post $::env(RESULTS_DIR)/5_2_route_split_post.spef
+  est::set_parasitics_src placement
+  estimate_parasitics -placement -spef_file $pre
+
+  set made [cs_insert $block $splits]
 
   estimate_parasitics -placement -spef_file $post
 

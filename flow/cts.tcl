@@ -5,6 +5,16 @@
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+# Long branch nets
+# On r35's first tree, clknet_2_3_0_clk_regs reached its 21 leaf buffers 73
+# um from its driver with 470 ps of slew on placement parasitics, and its
+# registers arrived about 200 ps late: hold on scan inputs into them read
+# -197 ps at FF, and the repair on global routes added buffers for over an
+# hour without moving the worst (-114.6 ps). The split that the routed
+# repair makes is therefore made here first.
+source $::env(MSP_FLOW_DIR)/clock_split.tcl
+clock_split_placed
+
 source $::env(MSP_FLOW_DIR)/cts_ports.tcl
 
 # ----------------------------------------------------------------------------
