@@ -110,6 +110,39 @@ congestion, and ``flow/grt_ports.tcl`` routes the block globally again after
 the pass, where overflow still stops the stage. ``cts_ports.tcl`` is an input
 of the tree stage too, so the tree was built again.
 
+The second route stage ran past the port pass, but its hold repair on global
+routes ran for over an hour without moving its worst endpoint, while adding
+cells (+1.5% area):
+
+.. code-block:: text
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -197.583 | -14116.564 | u_regs/dropped_vectors_q[17]/SI
+        1430 |      42 |      33 |            0 |    +0.4% | -114.563 | -1771.735 | u_regs/intake_errors_q[24]/SI
+        5180 |      42 |      82 |            0 |    +1.5% | -114.563 | -1771.730 | u_regs/intake_errors_q[24]/SI
+
+The capture clock of that endpoint came through ``clkbuf_2_3_0_clk_regs``,
+whose net reached its leaf buffers 73 um away with 470 ps of slew on
+placement parasitics; its leaf buffer's arc read 197.6 ps at FF against 15
+to 50 ps for the others, so the registers below it were clocked about 200
+ps late, and scan inputs into them from other branches missed hold by up to
+197 ps (setup on the same path had +729 ps). This is the long branch net that
+``flow/clock_split.tcl`` splits on the routed database (r33), which the tree
+builder makes again on every new tree. The run was stopped, and the split
+now also runs right after the tree is built, on placement parasitics
+(``clock_split_placed`` in ``flow/cts.tcl``). On the new tree it split three
+nets:
+
+.. code-block:: text
+
+   [INFO FLW-0531] Clock net clknet_2_3_0_clk_regs: 18 loads, worst load slew 414.2 ps, loads' centre (231.2, 48.9) um, 83.1 um from its driver clkbuf_2_3_0_clk_regs.
+   [INFO FLW-0531] Clock net clknet_2_2_0_clk_regs: 13 loads, worst load slew 286.5 ps, loads' centre (190.3, 13.5) um, 77.0 um from its driver clkbuf_2_2_0_clk_regs.
+   [INFO FLW-0531] Clock net clknet_2_0_0_clk_regs: 13 loads, worst load slew 286.2 ps, loads' centre (203.6, 24.9) um, 79.2 um from its driver clkbuf_2_0_0_clk_regs.
+   [INFO FLW-0536] 3 clock nets split after the tree.
+
+The tree stage's hold repair then ended at -66.7 ps (TNS -198 ps, from -197
+ps and -152,000 ps), and the route stage started again (third route run).
+
 The repair stage now applies the flow's don't-use list, which its session
 did not load before (``load_design`` applies none), and a new stage, ``fix``,
 repairs the pins still over the slew limit after the repair and routes only
