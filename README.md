@@ -125,7 +125,12 @@ Closed:
 
 Open:
 - The layout and sign-off of both revisions from the changed RTL (r35), with the hand-off views, the scan shift
-  and the own measurements on them. Until then the rows of `signoff/pending` are r33's and r34's.
+  and the own measurements on them. Until then the rows of `signoff/pending` are r33's and r34's. The r35 flow has
+  three changes beside the RTL, each from a fault of the run (run record): the tree's long branch nets are split
+  right after the tree is built, the port pass's incremental global routes may end congested and the block is then
+  routed globally again, and the routed repair applies the flow's don't-use list.
+- Slew at SS, third attempt: the new stage `fix` repairs the pins still over the limit after the routed repair and
+  routes only their nets. It has not yet run on this block; the two earlier attempts (r31, r33) left 31 and 10 pins.
 
 Open on r33 and r34 (each with its row in `signoff/pending`):
 - Signal slew at SS: 10 pins over 0.32 ns (r33; worst 0.349 ns at `u_engine/block_context[0].unit/_31019_/A1`),
