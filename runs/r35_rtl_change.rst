@@ -142,6 +142,23 @@ nets:
 
 The tree stage's hold repair then ended at -66.7 ps (TNS -198 ps, from -197
 ps and -152,000 ps), and the route stage started again (third route run).
+Its repair on global routes reached +37.4 ps of setup at SS, but its hold
+repair stalled the same way on another endpoint:
+
+.. code-block:: text
+
+           0 |       0 |       0 |            0 |    +0.0% | -110.8 ...      | u_store/ps_write_event$_SDFF_PP0_/SI
+        1260 |      40 |      31 |            0 |    +0.3% | -28.363 | -133.740 | u_store/ps_write_event$_SDFF_PP0_/SI
+        2490 |      40 |      35 |            0 |    +0.7% | -28.363 | -133.741 | u_store/ps_write_event$_SDFF_PP0_/SI
+
+On the tree stage's database that path runs from ``u_feedback/source_valid_q``,
+clocked at 432 ps through the feedback unit's gate, to a register clocked at
+660 ps behind the split ``clk_regs`` branch (slow corner), with 783 ps of
+setup slack, so a delay cell at the load would mend it; ``eco.tcl``'s hold
+patch puts one there after the repair. The run was stopped, and the hold
+repair now stops after 1,500 iterations (``MSP_ECO_HOLD_ITERATIONS``). The
+route stage started again (fourth route run). The 230 ps between the two
+branches' arrivals is the tree's own, and was not traced further here.
 
 The repair stage now applies the flow's don't-use list, which its session
 did not load before (``load_design`` applies none), and a new stage, ``fix``,
