@@ -26,8 +26,7 @@ if { [info exists ::env(MSP_ECO)] && !$::env(MSP_ECO) } {
 
 source $::env(MSP_FLOW_DIR)/hold_cells.tcl
 
-global eco_hold_margin eco_setup_margin eco_hold_guard eco_delay_cell eco_patch_rounds eco_patch_setup eco_stage \
-  eco_hold_iterations
+global eco_hold_margin eco_setup_margin eco_hold_guard eco_delay_cell eco_patch_rounds eco_patch_setup eco_stage
 
 # The same repair runs after global routing (grt_ports.tcl sets ::eco_stage
 # to global_route), on the global router's parasitics and with margins for
@@ -69,12 +68,6 @@ set eco_patch_rounds [expr {[info exists ::env(MSP_ECO_PATCH_ROUNDS)] ? $::env(M
 # A patch cell is put only on a path with this much setup slack (ps), about
 # twice the delay cell's own at the slow corner.
 set eco_patch_setup  [expr {[info exists ::env(MSP_ECO_PATCH_SETUP)] ? $::env(MSP_ECO_PATCH_SETUP) : 100}]
-
-# The hold repair stops after this many iterations. On r35's global routes it
-# left its worst endpoint unchanged from iteration 1,430 (first tree) and
-# 1,260 (second tree) on, with total slack flat, while it went on adding
-# cells for over an hour (+1.5% area). What it leaves, the hold patch takes.
-set eco_hold_iterations [expr {[info exists ::env(MSP_ECO_HOLD_ITERATIONS)] ? $::env(MSP_ECO_HOLD_ITERATIONS) : 1500}]
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
@@ -349,10 +342,9 @@ set_case_analysis 0 [get_ports scan_en]
 eco_report "After repair_design"
 
 proc eco_repair_hold { { patch 1 } } {
-  global eco_hold_guard eco_hold_margin eco_stage eco_delay_cell eco_patch_rounds eco_hold_iterations
+  global eco_hold_guard eco_hold_margin eco_stage eco_delay_cell eco_patch_rounds
   set block [ord::get_db_block]
-  repair_timing -hold -setup_margin $eco_hold_guard -hold_margin $eco_hold_margin \
-    -max_iterations $eco_hold_iterations -verbose
+  repair_timing -hold -setup_margin $eco_hold_guard -hold_margin $eco_hold_margin -verbose
   eco_report "After hold repair"
   if { !$patch } {
     return
