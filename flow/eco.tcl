@@ -344,6 +344,22 @@ eco_report "After repair_design"
 proc eco_repair_hold { { patch 1 } } {
   global eco_hold_guard eco_hold_margin eco_stage eco_delay_cell eco_patch_rounds
   set block [ord::get_db_block]
+
+  # On global routes the paths that miss hold by more than 20 ps get their
+  # delay cell first. On r35's global routes the resizer met
+  # u_store/ps_write_event/SI (-28.4 ps, 783 ps of setup) and then worked on
+  # it alone for over an hour, adding cells (+0.7% area) without moving it;
+  # -max_iterations and -max_passes did not stop it. On the tree stage's
+  # database, 16 delay cells at such loads first let the resizer end at once
+  # (+4.4 ps). On the routed database the patch must come after the
+  # resizer (below), so it is made only here.
+  if { $eco_stage eq "global_route" } {
+    global_route -start_incremental
+    eco_hold_patch $block $eco_delay_cell -0.020 1
+    eco_grt_settle
+    eco_report "After hold patch ahead of the repair"
+  }
+
   repair_timing -hold -setup_margin $eco_hold_guard -hold_margin $eco_hold_margin -verbose
   eco_report "After hold repair"
   if { !$patch } {
