@@ -155,10 +155,27 @@ On the tree stage's database that path runs from ``u_feedback/source_valid_q``,
 clocked at 432 ps through the feedback unit's gate, to a register clocked at
 660 ps behind the split ``clk_regs`` branch (slow corner), with 783 ps of
 setup slack, so a delay cell at the load would mend it; ``eco.tcl``'s hold
-patch puts one there after the repair. The run was stopped, and the hold
-repair now stops after 1,500 iterations (``MSP_ECO_HOLD_ITERATIONS``). The
-route stage started again (fourth route run). The 230 ps between the two
-branches' arrivals is the tree's own, and was not traced further here.
+patch puts one there after the repair. The run was stopped. A limit of
+1,500 iterations on the hold repair was tried in a fourth route run and did
+not stop it (iteration 2,190 passed). In a scratch session on the tree
+stage's database the resizer's hold repair behaved the same with
+``-max_iterations 300`` (past iteration 6,780) and ``-max_passes 300``
+(past 3,600), on that endpoint alone (WNS = TNS = -25.4 ps), adding cells
+all the while. With a delay cell put first at each of the 16 endpoints under
+-20 ps that had over 100 ps of setup, the same repair ended at once:
+
+.. code-block:: text
+
+   PRE 16 endpoints under -20 ps with setup slack over 100 ps
+   worst slack min -22.6
+   [INFO RSZ-0046] Found 50 endpoints with hold violations.
+       final |       0 |       0 |            0 |    +0.0% |   4.379 |   0.000 | u_feedback/last_block_q[3]/SI
+   worst slack min 4.4
+
+So on global routes ``eco.tcl``'s hold patch now runs ahead of the resizer
+for paths under -20 ps, and the limit was taken out again. The route stage
+started again (fifth route run). The 230 ps between the two branches'
+arrivals is the tree's own, and was not traced further here.
 
 The repair stage now applies the flow's don't-use list, which its session
 did not load before (``load_design`` applies none), and a new stage, ``fix``,
