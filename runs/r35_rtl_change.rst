@@ -184,3 +184,13 @@ their nets (``flow/route_fix.tcl``).
 
 The layout figures of r33 and r34 are of the RTL of ``35d2bee`` and do not
 describe this RTL.
+
+Not yet judged
+--------------
+
+The port pass on global routes (``flow/route_ports.tcl``, third route run)
+read the port registers behind the register clock gate ``u_feedback/_6620_``
+(``pf_data``) at +74 to +75 ps from the mean arrival, where sign-off allows
+47.2 ps, and left them, as it moves no register behind a gate. The tree
+stage's pass had moved that gate onto ``clknet_0_clk_regs`` expecting +9 ps.
+Whether this holds on the routed layout was not reached.
