@@ -26,7 +26,8 @@ if { [info exists ::env(MSP_ECO)] && !$::env(MSP_ECO) } {
 
 source $::env(MSP_FLOW_DIR)/hold_cells.tcl
 
-global eco_hold_margin eco_setup_margin eco_hold_guard eco_delay_cell eco_patch_rounds eco_patch_setup eco_stage
+global eco_hold_margin eco_setup_margin eco_hold_guard eco_delay_cell eco_patch_rounds eco_patch_setup eco_stage \
+  eco_hold_buffers
 
 # The same repair runs after global routing (grt_ports.tcl sets ::eco_stage
 # to global_route), on the global router's parasitics and with margins for
@@ -68,6 +69,15 @@ set eco_patch_rounds [expr {[info exists ::env(MSP_ECO_PATCH_ROUNDS)] ? $::env(M
 # A patch cell is put only on a path with this much setup slack (ps), about
 # twice the delay cell's own at the slow corner.
 set eco_patch_setup  [expr {[info exists ::env(MSP_ECO_PATCH_SETUP)] ? $::env(MSP_ECO_PATCH_SETUP) : 100}]
+
+# The resizer's hold repair can work on one endpoint that it can't mend for
+# hours, adding cells all the while (r35: u_store/ps_write_event/SI, then
+# u_feedback/pf_data[12]/D, on global routes), and neither -max_iterations
+# nor -max_passes stops it. Its buffer limit does (RSZ-0060), so the repair
+# is given one, in percent of the design's cells, and what it leaves goes to
+# the hold patch. 1% is about 1,500 cells, three times what r35's repair put
+# in before it stalled.
+set eco_hold_buffers [expr {[info exists ::env(MSP_ECO_HOLD_BUFFERS)] ? $::env(MSP_ECO_HOLD_BUFFERS) : 1.0}]
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
@@ -342,25 +352,15 @@ set_case_analysis 0 [get_ports scan_en]
 eco_report "After repair_design"
 
 proc eco_repair_hold { { patch 1 } } {
-  global eco_hold_guard eco_hold_margin eco_stage eco_delay_cell eco_patch_rounds
+  global eco_hold_guard eco_hold_margin eco_stage eco_delay_cell eco_patch_rounds eco_hold_buffers
   set block [ord::get_db_block]
-
-  # On global routes the paths that miss hold by more than 20 ps get their
-  # delay cell first. On r35's global routes the resizer met
-  # u_store/ps_write_event/SI (-28.4 ps, 783 ps of setup) and then worked on
-  # it alone for over an hour, adding cells (+0.7% area) without moving it;
-  # -max_iterations and -max_passes did not stop it. On the tree stage's
-  # database, 16 delay cells at such loads first let the resizer end at once
-  # (+4.4 ps). On the routed database the patch must come after the
-  # resizer (below), so it is made only here.
-  if { $eco_stage eq "global_route" } {
-    global_route -start_incremental
-    eco_hold_patch $block $eco_delay_cell -0.020 1
-    eco_grt_settle
-    eco_report "After hold patch ahead of the repair"
+  if { [catch {repair_timing -hold -setup_margin $eco_hold_guard -hold_margin $eco_hold_margin \
+                 -max_buffer_percent $eco_hold_buffers -verbose} message] } {
+    if { ![string match *RSZ-0060* $message] } {
+      error $message
+    }
+    utl::warn FLW 515 "Hold repair stopped at its limit of $eco_hold_buffers% buffers."
   }
-
-  repair_timing -hold -setup_margin $eco_hold_guard -hold_margin $eco_hold_margin -verbose
   eco_report "After hold repair"
   if { !$patch } {
     return
