@@ -75,9 +75,10 @@ set eco_patch_setup  [expr {[info exists ::env(MSP_ECO_PATCH_SETUP)] ? $::env(MS
 # u_feedback/pf_data[12]/D, on global routes), and neither -max_iterations
 # nor -max_passes stops it. Its buffer limit does (RSZ-0060), so the repair
 # is given one, in percent of the design's cells, and what it leaves goes to
-# the hold patch. 1% is about 1,500 cells, three times what r35's repair put
-# in before it stalled.
-set eco_hold_buffers [expr {[info exists ::env(MSP_ECO_HOLD_BUFFERS)] ? $::env(MSP_ECO_HOLD_BUFFERS) : 1.0}]
+# the hold patch. 0.5% is about 750 cells, over twice the 308 hold buffers
+# of r35's repair after the tree and over four times the routed repair's 159
+# of r33.
+set eco_hold_buffers [expr {[info exists ::env(MSP_ECO_HOLD_BUFFERS)] ? $::env(MSP_ECO_HOLD_BUFFERS) : 0.5}]
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
