@@ -172,10 +172,20 @@ all the while. With a delay cell put first at each of the 16 endpoints under
        final |       0 |       0 |            0 |    +0.0% |   4.379 |   0.000 | u_feedback/last_block_q[3]/SI
    worst slack min 4.4
 
-So on global routes ``eco.tcl``'s hold patch now runs ahead of the resizer
-for paths under -20 ps, and the limit was taken out again. The route stage
-started again (fifth route run). The 230 ps between the two branches'
-arrivals is the tree's own, and was not traced further here.
+So on global routes ``eco.tcl``'s hold patch was run ahead of the resizer
+for paths under -20 ps, and the iteration limit was taken out again (fifth
+route run). The patch put 361 delay cells in and took setup at SS from +37.4
+to -15.1 ps (``u_feedback/state_q[0]/D``), and the resizer then stalled on
+another endpoint, ``u_feedback/pf_data[12]/D`` at -14.6 ps (TNS flat at
+-114.9 ps from iteration 290 to 1,110). That run was stopped and the patch
+ahead taken out. The resizer's buffer limit does stop it: with
+``-max_buffer_percent 0.3`` the stalled repair on the tree stage's database
+ended at 457 buffers with RSZ-0060. The hold repair in ``eco.tcl`` now has a
+limit of 0.5% of the cells (about 750, over twice the 308 hold buffers of
+the repair after the tree), takes RSZ-0060 as its end, and leaves the rest to
+the hold patch after it, as before. The route stage started again (sixth
+route run). The 230 ps between the two branches' arrivals is the tree's
+own, and was not traced further here.
 
 The repair stage now applies the flow's don't-use list, which its session
 did not load before (``load_design`` applies none), and a new stage, ``fix``,

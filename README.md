@@ -128,8 +128,8 @@ Open:
   and the own measurements on them. Until then the rows of `signoff/pending` are r33's and r34's. The r35 flow has
   four changes beside the RTL, each from a fault of its runs (run record): the tree's long branch nets are split
   right after the tree is built, the port pass's incremental global routes may end congested and the block is then
-  routed globally again, paths missing hold by over 20 ps on global routes get a delay cell before the resizer's hold
-  repair (which otherwise stalled for over an hour on one scan input), and the routed repair applies the flow's
+  routed globally again, the resizer's hold repair has a buffer limit (it stalled for over an hour on
+  endpoints it could not mend, and only that limit stopped it), and the routed repair applies the flow's
   don't-use list. The run reached the tree stage and the repair on global routes; no route stage has finished.
 - Slew at SS, third attempt: the new stage `fix` repairs the pins still over the limit after the routed repair and
   routes only their nets. It has not yet run on this block; the two earlier attempts (r31, r33) left 31 and 10 pins.
