@@ -184,7 +184,7 @@ ended at 457 buffers with RSZ-0060. The hold repair in ``eco.tcl`` now has a
 limit of 0.5% of the cells (about 750, over twice the 308 hold buffers of
 the repair after the tree), takes RSZ-0060 as its end, and leaves the rest to
 the hold patch after it, as before. The route stage started again (sixth
-route run); it was at iteration 1,120 of the hold repair (worst -28.4 ps,
+route run); it was at iteration 1,990 of the hold repair (300 buffers, worst -28.4 ps,
 TNS -133.7 ps, on ``u_store/ps_write_event$_SDFF_PP0_/SI`` again) when work
 stopped, so whether the limit ends the stall in good time is not yet known. The 230 ps between the two branches' arrivals is the tree's
 own, and was not traced further here.

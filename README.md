@@ -131,7 +131,7 @@ Open:
   routed globally again, the resizer's hold repair has a buffer limit (it stalled for over an hour on
   endpoints it could not mend, and only that limit stopped it), and the routed repair applies the flow's
   don't-use list. The run reached the tree stage and the repair on global routes; no route stage has finished. The
-  sixth route run was in that repair's hold step (iteration 1,120, worst -28.4 ps) when work stopped, so whether
+  sixth route run was in that repair's hold step (iteration 1,990, 300 buffers of its limit of about 750, worst -28.4 ps) when work stopped, so whether
   the buffer limit ends it in good time is not yet known.
 - Slew at SS, third attempt: the new stage `fix` repairs the pins still over the limit after the routed repair and
   routes only their nets. It has not yet run on this block; the two earlier attempts (r31, r33) left 31 and 10 pins.
