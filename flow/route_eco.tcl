@@ -46,6 +46,13 @@ set ::env(SLEW_MARGIN) [expr { [info exists ::env(MSP_ROUTED_SLEW_MARGIN)] ? $::
 source $::env(MSP_FLOW_DIR)/clock_split.tcl
 clock_split $::env(RESULTS_DIR)/5_2_route_rcx.spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
+# Then far clock loads get a buffer half way, and late gated port registers
+# a faster gate (flow/clock_reach.tcl), which uses the port pass's
+# procedures (flow/route_ports.tcl; eco.tcl sources it again).
+source $::env(MSP_FLOW_DIR)/route_ports.tcl
+source $::env(MSP_FLOW_DIR)/clock_reach.tcl
+clock_reach $::env(RESULTS_DIR)/5_2_route_eco.spef
+
 source $::env(MSP_FLOW_DIR)/eco.tcl
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
