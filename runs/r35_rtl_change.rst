@@ -183,11 +183,92 @@ ahead taken out. The resizer's buffer limit does stop it: with
 ended at 457 buffers with RSZ-0060. The hold repair in ``eco.tcl`` now has a
 limit of 0.5% of the cells (about 750, over twice the 308 hold buffers of
 the repair after the tree), takes RSZ-0060 as its end, and leaves the rest to
-the hold patch after it, as before. The route stage started again (sixth
-route run); it was at iteration 1,990 of the hold repair (300 buffers, worst -28.4 ps,
-TNS -133.7 ps, on ``u_store/ps_write_event$_SDFF_PP0_/SI`` again) when work
-stopped, so whether the limit ends the stall in good time is not yet known. The 230 ps between the two branches' arrivals is the tree's
-own, and was not traced further here.
+the hold patch after it, as before. The route stage started again (sixth route run), was stopped with the
+session, and was run again, unchanged, from the tree stage's database
+(seventh route run, 12 threads). Its hold repair on global routes took TNS
+from -9,126.7 to -133.7 ps by iteration 600 and then stalled on
+``u_store/ps_write_event$_SDFF_PP0_/SI`` (-28.4 ps), as before, until the
+buffer limit stopped it at iteration 3,250:
+
+.. code-block:: text
+
+        600 |      39 |       7 |            0 |    +0.2% | -28.363 | -133.740 | u_store/ps_write_event$_SDFF_PP0_/SI
+       3250 |      40 |     760 |            0 |    +0.9% | -28.363 | -133.741 | u_store/ps_write_event$_SDFF_PP0_/SI
+      final |      40 |     763 |            0 |    +0.9% | -28.363 | -133.741 | u_store/ps_write_event$_SDFF_PP0_/SI
+   [INFO RSZ-0032] Inserted 763 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   [WARNING FLW-0515] Hold repair stopped at its limit of 0.5% buffers.
+
+So the limit ends the stall, but only after about 40 minutes, and the cells
+that the stalled iterations add (area +0.2% at iteration 600, +0.9% at the
+end) stay in the layout. The hold patch after it put 10 delay cells in:
+
+.. code-block:: text
+
+   After hold repair:
+     slow  max worst    26.1 at u_engine/selector/first_after[11]/D
+     fast  min worst   -28.4 at u_store/ps_write_event$_SDFF_PP0_/SI
+   After hold patch:
+     slow  max worst     9.0 at u_feedback/next_word_q[23]/D
+     fast  min worst   -13.8 at u_feedback/pf_data[2]/D
+   tns min -70.6
+
+The stage took 57 minutes to its global routes (no overflow, 1,125,726 um).
+The detailed router then took 1 h 14 min at 12 threads (peak 46.8 GB), with
+no violation left and 904,569 um of wire:
+
+.. code-block:: text
+
+   [INFO DRT-0199] Number of violations, by pass: 30777, 3989, 2775, 74, 6, 4, 4, 0 The 230 ps between the two branches' arrivals
+is the tree's own, and was not traced further here.
+
+Far clock loads and the late feedback gate
+------------------------------------------
+
+The port pass on those global routes read the 32 ``pf_data`` registers
+behind ``u_feedback/_6620_`` at +72 to +75 ps from the mean. Read in a
+scratch session on the stage's global routes (slow corner, ps):
+
+.. code-block:: text
+
+   clkbuf_0_clk_regs/Y (BUFx24)      5 loads, 66.4 fF            460.4
+   u_feedback/_6620_/CLK (ICGx1)     slew 273.5, wire 92.2        552.6
+   u_feedback/_6620_/GCLK                                        616.0
+   clkbuf_0_u_feedback/_3468_/Y                                  654.7
+   clkbuf_2_0_0_u_feedback/_3468_/Y                              687.5
+   u_feedback/pf_data[24]/CLK                                    694.0
+
+The pass had moved the gate onto ``clknet_0_clk_regs`` because a stray
+clock buffer that it had hung there before stands beside the gate, and it
+read that net's arrival at that buffer's pin (``0 um away``); both stand at
+(229, 57.5) um, 143 um from the net's driver at (132.8, 104.2). The routed
+port pass moves no register behind a gate. ``flow/clock_reach.tcl``, run in
+the repair stage after the clock split, now (1) gives each clock load more
+than 60 um from its driver and over 250 ps of slew a buffer half way to it,
+and (2) where a gate's port registers are later than the port pass's window
+(25 ps) and the gate drives one buffer beside it that drives only leaf
+buffers, takes that buffer out and sizes the gate to ICGx5, as the unit
+gates are. On the same global routes (their estimates written as a SPEF and
+read as the stage reads its extraction) it gave:
+
+.. code-block:: text
+
+   [INFO FLW-0541] Clock net clknet_0_clk_regs: load u_feedback/_6620_/CLK at (229.5, 57.6) um, 142.6 um from its driver clkbuf_0_clk_regs, slew 274.2 ps.
+   [INFO FLW-0541] Clock net clknet_0_clk_regs: load clock_stray_buffer_82/A at (229.8, 57.4) um, 143.2 um from its driver clkbuf_0_clk_regs, slew 273.9 ps.
+   [INFO FLW-0547] Far clock load buffer clkbuf_reach_0_clknet_0_clk_regs14959 (BUFx24_ASAP7_75t_L) at (181.66, 80.46) um.
+   [INFO FLW-0553] Clock gate u_feedback/_6620_: 32 port registers up to +59.4 ps from the mean; buffer clkbuf_0_u_feedback\/_3468_ taken out, 4 leaf buffers on u_feedback/_3468_, gate sized ICGx1_ASAP7_75t_R to ICGx5_ASAP7_75t_L.
+
+   before: mean 616.6 ps, worst u_feedback/pf_data[24] +74.3 ps, gate clock pin slew 274.2 ps
+   after:  mean 614.6 ps, worst u_feedback/pending_q[130] -39.0 ps, pf_data[24] +31.0 ps, slew 54.2 ps
+   worst setup +15.9 -> +1.3 ps, worst hold -14.5 -> -9.3 ps (global routes, before the routed repair)
+
+With a slew bar of 150 ps, 24 loads on 7 clock nets qualified, most of them
+leaf buffers at the end of the tree builder's branch nets (160 to 212 ps);
+the bar was set where only the gate's branch is over. The buffer alone took
+the gate's clock pin from 274 to 54 ps of slew but left its arrival where it
+was (552.8 ps), since half the wire and a buffer cost what the whole wire
+did; the registers gained 17 ps from the gate's delay with a sharp input,
+and the rest from the buffer taken out.
 
 The repair stage now applies the flow's don't-use list, which its session
 did not load before (``load_design`` applies none), and a new stage, ``fix``,
@@ -197,12 +278,8 @@ their nets (``flow/route_fix.tcl``).
 The layout figures of r33 and r34 are of the RTL of ``35d2bee`` and do not
 describe this RTL.
 
-Not yet judged
---------------
+Repair, fix and final stages
+----------------------------
 
-The port pass on global routes (``flow/route_ports.tcl``, third route run)
-read the port registers behind the register clock gate ``u_feedback/_6620_``
-(``pf_data``) at +74 to +75 ps from the mean arrival, where sign-off allows
-47.2 ps, and left them, as it moves no register behind a gate. The tree
-stage's pass had moved that gate onto ``clknet_0_clk_regs`` expecting +9 ps.
-Whether this holds on the routed layout was not reached.
+The repair stage (with ``flow/clock_reach.tcl``), the fix stage and the
+final stage were started from the seventh route run's result.

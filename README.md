@@ -130,9 +130,13 @@ Open:
   right after the tree is built, the port pass's incremental global routes may end congested and the block is then
   routed globally again, the resizer's hold repair has a buffer limit (it stalled for over an hour on
   endpoints it could not mend, and only that limit stopped it), and the routed repair applies the flow's
-  don't-use list. The run reached the tree stage and the repair on global routes; no route stage has finished. The
-  sixth route run was in that repair's hold step (iteration 1,990, 300 buffers of its limit of about 750, worst -28.4 ps) when work stopped, so whether
-  the buffer limit ends it in good time is not yet known.
+  don't-use list. The seventh route run finished (the hold repair on global routes ended
+  at its buffer limit after about 40 minutes, 763 hold buffers; detailed route 1 h 14 min, no violation left). Its global
+  routes put the 32 `pf_data` port registers 74 ps after the mean (sign-off allows 47.2), behind a clock gate
+  that the port pass had hung 143 um from its new net's driver; the repair stage now buffers such far clock loads
+  and gives a late gate of port registers a faster gate (`flow/clock_reach.tcl`; +74 to +31 ps on those global
+  routes, in a scratch session). The repair, fix and final stages of that run follow; their figures are in the run
+  record as they come.
 - Slew at SS, third attempt: the new stage `fix` repairs the pins still over the limit after the routed repair and
   routes only their nets. It has not yet run on this block; the two earlier attempts (r31, r33) left 31 and 10 pins.
 
