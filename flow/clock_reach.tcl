@@ -213,8 +213,17 @@ proc clock_reach { spef } {
     cr_write $spef $text
     cs_read_spef $spef
   }
+  utl::info FLW 554 "[llength $gates] clock gates changed."
+
+  set nets [clock_gated_ports]
+  if { [llength $nets] > 0 } {
+    set edits [lmap net $nets { list $net [list $net] {} {} }]
+    set text [cr_spef_edit $text $pre_text $post $edits]
+    cr_write $spef $text
+    cs_read_spef $spef
+  }
   file delete {*}[glob -nocomplain [string map {.spef _*.spef} $pre]]
-  utl::info FLW 554 "[llength $gates] clock gates changed; the repair reads $spef."
+  utl::info FLW 557 "[llength $nets] clock nets with gated port registers moved; the repair reads $spef."
 }
 
 proc cr_write { path text } {
@@ -337,34 +346,7 @@ proc clock_gate_reach { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # The mean arrival of the registers that clk reaches, as route_ports reads it
-  set sum 0.0
-  set count 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
-    if { [lindex [rp_branch $net] 1] ne "clk" } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [rp_is_register [$iterm getInst]] } {
-        set time [rp_arrival $iterm]
-        if { $time ne "" } {
-          set sum [expr { $sum + $time }]
-          incr count
-        }
-      }
-    }
-  }
-  if { $count == 0 } {
-    error "clock_gate_reach: no register on the clock clk has an arrival"
-  }
-  set mean [expr { $sum / $count }]
+  set mean [cr_mean $block]
 
   set late [dict create]
   dict for {name inst} [cg_port_registers $block] {
@@ -450,4 +432,142 @@ proc clock_gate_reach { } {
     $inst setPlacementStatus PLACED
   }
   return $changed
+}
+
+# The mean arrival of the registers that clk reaches, as route_ports reads it
+proc cr_mean { block } {
+  set sum 0.0
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [lindex [rp_branch $net] 1] ne "clk" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [rp_is_register [$iterm getInst]] } {
+        set time [rp_arrival $iterm]
+        if { $time ne "" } {
+          set sum [expr { $sum + $time }]
+          incr count
+        }
+      }
+    }
+  }
+  if { $count == 0 } {
+    error "clock_reach: no register on the clock clk has an arrival"
+  }
+  return [expr { $sum / $count }]
+}
+
+# ----------------------------------------------------------------------------
+# Gated port registers on another leaf of their own gate
+# ----------------------------------------------------------------------------
+
+# On r35's routed wires the port pass read u_feedback/pending_q[128], [130]
+# and [214], behind the feedback unit's gate, at -55 to -58 ps from the mean
+# (sign-off allows 47.2 ps), and left them, since it moves no register
+# behind a gate. A register may move to another leaf net below the same
+# gate, whose clock is the same signal: so each gated port register outside
+# the port pass's window is hung on the leaf net below its own first gate
+# whose input pin nearest it arrives closest to the mean, with the port
+# pass's span, wire charge, gain and slew bar (flow/route_ports.tcl).
+# Returns the nets whose pins changed.
+proc clock_gated_ports { } {
+  global route_ports_window route_ports_span route_ports_wire route_ports_gain route_ports_slew
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [cr_mean $block]
+
+  # Leaf nets by their first gate, with each register pin's arrival and place
+  set taps [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set gate [lindex [rp_branch $net] 0]
+    if { $gate eq "" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || ![rp_is_register [$iterm getInst]] } {
+        continue
+      }
+      set time [rp_arrival $iterm]
+      set slew [rp_slew $iterm]
+      if { $time ne "" && $slew ne "" && $slew <= $route_ports_slew } {
+        lappend pins [list $time {*}[rp_location $iterm]]
+      }
+    }
+    if { [llength $pins] > 0 } {
+      dict lappend taps $gate [list $net $pins]
+    }
+  }
+
+  set moves {}
+  dict for {name inst} [cg_port_registers $block] {
+    set iterm [$inst findITerm CLK]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set time [rp_arrival $iterm]
+    if { $time eq "" || abs($time - $mean) <= $route_ports_window } {
+      continue
+    }
+    set error [expr { $time - $mean }]
+    set gate [lindex [rp_branch [$iterm getNet]] 0]
+    if { $gate eq "" || ![dict exists $taps $gate] } {
+      continue
+    }
+    lassign [rp_location $iterm] x y
+    set best ""
+    set best_cost [expr { abs($error) - $route_ports_gain }]
+    foreach tap [dict get $taps $gate] {
+      lassign $tap net pins
+      if { $net eq [$iterm getNet] } {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin pin_time px py
+        set distance [expr { (abs($px - $x) + abs($py - $y)) / double($dbu) }]
+        if { $distance > $route_ports_span } {
+          continue
+        }
+        set predicted [expr { $pin_time + $route_ports_wire * $distance }]
+        set cost [expr { abs($predicted - $mean) + $route_ports_wire * $distance }]
+        if { $cost < $best_cost } {
+          set best_cost $cost
+          set best [list $net $predicted $distance]
+        }
+      }
+    }
+    if { $best eq "" } {
+      utl::warn FLW 556 [format "Gated port register %s %+.1f ps from the mean: no leaf of gate %s within reach is nearer the mean." \
+        $name $error $gate]
+      continue
+    }
+    lassign $best net predicted distance
+    lappend moves [list $iterm $net]
+    utl::info FLW 555 [format "Gated port register %s %+.1f ps from the mean, moved from %s to %s below gate %s, %+.1f ps expected, %.1f um away." \
+      $name $error [[$iterm getNet] getName] [$net getName] $gate [expr { $predicted - $mean }] $distance]
+  }
+  set changed [dict create]
+  foreach move $moves {
+    lassign $move iterm net
+    dict set changed [[$iterm getNet] getName] 1
+    dict set changed [$net getName] 1
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [dict keys $changed]
 }
