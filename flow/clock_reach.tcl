@@ -215,15 +215,24 @@ proc clock_reach { spef } {
   }
   utl::info FLW 554 "[llength $gates] clock gates changed."
 
-  set nets [clock_gated_ports]
-  if { [llength $nets] > 0 } {
-    set edits [lmap net $nets { list $net [list $net] {} {} }]
+  lassign [clock_gated_ports] replaced added
+  # The taps' nets first, while their feed nets' entries are still the
+  # extraction's
+  set edits {}
+  foreach entry $added {
+    lassign $entry feed chain
+    lappend edits [list $feed {} $chain {}]
+  }
+  foreach net [dict keys $replaced] {
+    lappend edits [list $net [list $net] {} {}]
+  }
+  if { [llength $edits] > 0 } {
     set text [cr_spef_edit $text $pre_text $post $edits]
     cr_write $spef $text
     cs_read_spef $spef
   }
   file delete {*}[glob -nocomplain [string map {.spef _*.spef} $pre]]
-  utl::info FLW 557 "[llength $nets] clock nets with gated port registers moved; the repair reads $spef."
+  utl::info FLW 557 "[dict size $replaced] clock nets changed and [llength $added] taps added for gated port registers; the repair reads $spef."
 }
 
 proc cr_write { path text } {
@@ -477,9 +486,11 @@ proc cr_mean { block } {
 # the port pass's window is hung on the leaf net below its own first gate
 # whose input pin nearest it arrives closest to the mean, with the port
 # pass's span, wire charge, gain and slew bar (flow/route_ports.tcl).
-# Returns the nets whose pins changed.
+# Returns the nets whose pins changed (a dict by name) and the taps added,
+# each with its feed net and its chain's nets.
 proc clock_gated_ports { } {
-  global route_ports_window route_ports_span route_ports_wire route_ports_gain route_ports_slew
+  global route_ports_window route_ports_span route_ports_wire route_ports_gain route_ports_slew \
+    route_ports_cluster
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set mean [cr_mean $block]
@@ -515,6 +526,7 @@ proc clock_gated_ports { } {
   }
 
   set moves {}
+  set unplaced [dict create]
   dict for {name inst} [cg_port_registers $block] {
     set iterm [$inst findITerm CLK]
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
@@ -552,8 +564,8 @@ proc clock_gated_ports { } {
       }
     }
     if { $best eq "" } {
-      utl::warn FLW 556 [format "Gated port register %s %+.1f ps from the mean: no leaf of gate %s within reach is nearer the mean." \
-        $name $error $gate]
+      set cell [expr { int($route_ports_cluster * $dbu) }]
+      dict lappend unplaced [list $gate [expr { $x / $cell }] [expr { $y / $cell }]] [list $iterm $error]
       continue
     }
     lassign $best net predicted distance
@@ -561,13 +573,38 @@ proc clock_gated_ports { } {
     utl::info FLW 555 [format "Gated port register %s %+.1f ps from the mean, moved from %s to %s below gate %s, %+.1f ps expected, %.1f um away." \
       $name $error [[$iterm getNet] getName] [$net getName] $gate [expr { $predicted - $mean }] $distance]
   }
-  set changed [dict create]
+  set replaced [dict create]
+  set added {}
   foreach move $moves {
     lassign $move iterm net
-    dict set changed [[$iterm getNet] getName] 1
-    dict set changed [$net getName] 1
+    dict set replaced [[$iterm getNet] getName] [[$iterm getNet] getName]
+    dict set replaced [$net getName] [$net getName]
     $iterm disconnect
     $iterm connect $net
   }
-  return [dict keys $changed]
+
+  # Where no leaf of the gate arrives near the mean within reach, a group
+  # gets a tap of its own below the gate, as the port pass gives free
+  # registers one (rp_chain): a short chain of buffers from a leaf of the
+  # same gate. The chain's new nets take their scales from its feed net.
+  dict for {key members} $unplaced {
+    set gate [lindex $key 0]
+    set gate_taps [lmap tap [dict get $taps $gate] { list [lindex $tap 0] "" $gate [lindex $tap 1] }]
+    set old_nets [lmap member $members { [[lindex $member 0] getNet] getName }]
+    if { [rp_chain $block $mean $gate $members $gate_taps] == 0 } {
+      continue
+    }
+    foreach old $old_nets {
+      dict set replaced $old $old
+    }
+    set net [[lindex $members 0 0] getNet]
+    set chain {}
+    while { [string match port_tap_net_* [$net getName]] } {
+      lappend chain [$net getName]
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    dict set replaced [$net getName] [$net getName]
+    lappend added [list [$net getName] $chain]
+  }
+  return [list $replaced $added]
 }
