@@ -278,8 +278,51 @@ their nets (``flow/route_fix.tcl``).
 The layout figures of r33 and r34 are of the RTL of ``35d2bee`` and do not
 describe this RTL.
 
-Repair, fix and final stages
-----------------------------
+Repair stage
+------------
 
-The repair stage (with ``flow/clock_reach.tcl``), the fix stage and the
-final stage were started from the seventh route run's result.
+On the routed wires (the extraction of the router's result) the gate's
+clock pin read under 250 ps, so no far load was buffered; the late-gate
+step changed two gates, and the port pass then read the ``pf_data``
+registers at +27 to +32 ps and found three registers behind the feedback
+unit's gate early:
+
+.. code-block:: text
+
+   [INFO FLW-0532] No clock net split.
+   [INFO FLW-0543] No far clock load buffered.
+   [INFO FLW-0553] Clock gate u_feedback/_6620_: 32 port registers up to +52.5 ps from the mean; buffer clkbuf_0_u_feedback\/_3468_ taken out, 4 leaf buffers on u_feedback/_3468_, gate sized ICGx1_ASAP7_75t_R to ICGx5_ASAP7_75t_L.
+   [INFO FLW-0553] Clock gate u_store/_10962_: 1 port registers up to +38.5 ps from the mean; buffer clkbuf_0_u_store\/_05580_ taken out, 2 leaf buffers on u_store/_05580_, gate sized ICGx1_ASAP7_75t_R to ICGx5_ASAP7_75t_L.
+   [WARNING FLW-0521] Port register u_feedback/pending_q\[130\] -57.6 ps from the mean, behind clock gate u_feedback_gate/u_icg: not moved.
+   [INFO FLW-0524] Port registers on routed wires: mean 565.9 ps, 437 registers, worst u_feedback/pending_q\[130\] -57.6 ps, 0 moved, 8 on new taps.
+
+The port pass moves no register behind a gate, so that run was stopped,
+and ``clock_reach.tcl`` now also moves a gated port register outside the
+port window to another leaf below its own gate, or, where none within 80
+um arrives near the mean, gives its group the port pass's own tap (a
+short buffer chain from a leaf of the same gate). The stage was started
+again; on the same wires:
+
+.. code-block:: text
+
+   [INFO FLW-0525] Port registers u_store/equalizer_word_q\[16\] -25.4 ps from the mean: tap of 1 BUFx8_ASAP7_75t_L from clknet_1_0__leaf_u_store\/_05580_ (540.4 ps, 0.0 um away), -6.9 ps measured.
+   [INFO FLW-0525] Port registers u_feedback/pending_q\[128\] u_feedback/pending_q\[130\] -57.5 ps from the mean: tap of 2 BUFx8_ASAP7_75t_L from clknet_leaf_8_feedback_gclk_regs (508.4 ps, 0.5 um away), -7.5 ps measured.
+   [INFO FLW-0525] Port registers u_feedback/pending_q\[214\] -55.1 ps from the mean: tap of 2 BUFx8_ASAP7_75t_L from clknet_leaf_3_feedback_gclk_regs (510.8 ps, 0.0 um away), -6.3 ps measured.
+   [INFO FLW-0524] Port registers on routed wires: mean 565.9 ps, 437 registers, worst u_equalizer/hold_count_q\[2\] -32.5 ps, 0 moved, 8 on new taps.
+
+   Routed, before repair:
+     slow  max worst   -10.0 at u_engine/block_context[0].unit/mac/q_i[14]/D
+     fast  min worst    -4.0 at u_regs/read_hold_q[23]/D
+
+The fix stage was tried first in a scratch folder on the router's result
+(before the repair), with that result's extraction: 21 pins over the slew
+limit on 16 nets, none on the repair's estimate, 48 nets to route again.
+Its detailed route was stopped 16 minutes in, at 30% of its first pass, at
+4 threads: the router works through the whole die even with every other
+wire FIXED, and it held 41 GB (swap in use beside the repair stage). So
+the stage costs a whole first pass of the router.
+
+Fix and final stages
+--------------------
+
+They follow the repair stage in the same run.
