@@ -51,7 +51,7 @@ INPUTS_floorplan ?= flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/suppl
 INPUTS_place     ?= flow/place.tcl flow/place_repair.tcl flow/channel_clear.tcl flow/supply.tcl flow/scan/stitch.tcl
 INPUTS_cts       ?= flow/cts_pre.tcl flow/cts.tcl flow/cts_ports.tcl flow/clock_split.tcl flow/hold_cells.tcl
 INPUTS_route     ?= flow/hold_cells.tcl flow/grt_ports.tcl flow/cts_ports.tcl flow/eco.tcl flow/route_ports.tcl
-INPUTS_repair    ?= flow/hold_cells.tcl flow/route_rcx.tcl flow/clock_split.tcl flow/clock_reach.tcl flow/route_eco.tcl flow/eco.tcl flow/route_ports.tcl flow/cts_ports.tcl
+INPUTS_repair    ?= flow/hold_cells.tcl flow/route_rcx.tcl flow/clock_split.tcl flow/clock_reach.tcl flow/route_clock.tcl flow/route_eco.tcl flow/eco.tcl flow/route_ports.tcl flow/cts_ports.tcl
 INPUTS_fix       ?= flow/route_rcx_fix.tcl flow/route_fix.tcl
 INPUTS_final     ?=
 
@@ -118,6 +118,7 @@ $(STAMPS)/repair.done: $(STAMPS)/repair.hash $(STAMPS)/route.done
 	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
 	if [ "$(MSP_ROUTE_ECO)" = 1 ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_rcx.tcl RUN_LOG_NAME_STEM=5_2_route_rcx; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clock.tcl RUN_LOG_NAME_STEM=5_2_route_clock; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco; \
 	fi
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_repaired.odb

@@ -2,8 +2,9 @@
 # route_eco.tcl        Repair on the routed database, a stage of its own
 # ============================================================================
 
-# Run by make route after the detailed router, in a session of its own, from
-# the router's result (5_2_route_drt.odb). Run r21 ran the repair as the
+# Run by make repair after the detailed router, in a session of its own, from
+# the router's result with the clock edits of flow/route_clock.tcl
+# (5_2_route_clock.odb). Run r21 ran the repair as the
 # router's POST hook, in the router's session; the second detailed_route
 # there, for the changed nets, stopped with signal 11 in the router's pin
 # access (FlexGCWorker::initDesign), so the repair now starts from a fresh
@@ -12,7 +13,7 @@
 # flow/route_rcx.tcl in a session of its own (see eco.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design 5_2_route_clock.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # load_design applies no don't-use list, so the flow's is applied here, as
@@ -41,18 +42,8 @@ set ::all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 # 15% asks the repair for 0.272 ns.
 set ::env(SLEW_MARGIN) [expr { [info exists ::env(MSP_ROUTED_SLEW_MARGIN)] ? $::env(MSP_ROUTED_SLEW_MARGIN) : 15 }]
 
-# Long clock nets are split first (flow/clock_split.tcl), and the repair
-# reads the extraction with the split nets' estimates in it.
-source $::env(MSP_FLOW_DIR)/clock_split.tcl
-clock_split $::env(RESULTS_DIR)/5_2_route_rcx.spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-
-# Then far clock loads get a buffer half way, and late gated port registers
-# a faster gate (flow/clock_reach.tcl), which uses the port pass's
-# procedures (flow/route_ports.tcl; eco.tcl sources it again).
-source $::env(MSP_FLOW_DIR)/route_ports.tcl
-source $::env(MSP_FLOW_DIR)/clock_reach.tcl
-clock_reach $::env(RESULTS_DIR)/5_2_route_eco.spef
-
+# The clock edits (flow/route_clock.tcl) come first, in a session of their
+# own; the repair reads their SPEF, 5_2_route_eco.spef.
 source $::env(MSP_FLOW_DIR)/eco.tcl
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
