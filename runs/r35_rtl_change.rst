@@ -301,7 +301,22 @@ and ``clock_reach.tcl`` now also moves a gated port register outside the
 port window to another leaf below its own gate, or, where none within 80
 um arrives near the mean, gives its group the port pass's own tap (a
 short buffer chain from a leaf of the same gate). The stage was started
-again; on the same wires:
+again. Its repair then stopped at its first command:
+
+.. code-block:: text
+
+   [INFO FLW-0524] Port registers on routed wires: mean 565.9 ps, 437 registers, worst u_equalizer/hold_count_q\[2\] -32.5 ps, 0 moved, 8 on new taps.
+   repair_design -verbose -slew_margin 15
+   [ERROR EST-0104] inconsistent parasitics state
+
+The clock edits had estimated parasitics in the repair's session, which
+leaves the estimator tracking every later edit by hand, and the port pass's
+taps were such edits. The clock split had the same weakness, unseen because
+on r33 the port pass made no edit after it. The clock split and
+``clock_reach`` now run in a session of their own (``flow/route_clock.tcl``,
+between the extraction and the repair), which writes
+``5_2_route_clock.odb`` and the SPEF that the repair reads, and the stage was
+started a third time (15:03). On the same wires:
 
 .. code-block:: text
 
@@ -313,6 +328,16 @@ again; on the same wires:
    Routed, before repair:
      slow  max worst   -10.0 at u_engine/block_context[0].unit/mac/q_i[14]/D
      fast  min worst    -4.0 at u_regs/read_hold_q[23]/D
+   [INFO RSZ-0034] Found 88 slew violations.
+   [INFO RSZ-0038] Inserted 134 buffers in 86 nets.
+   [INFO RSZ-0046] Found 10 endpoints with hold violations.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   After hold patch (changed nets estimated):
+     slow  max worst     4.8 at u_engine/block_context[0].unit/mac/p_i[1]/D
+     fast  min worst     3.2 at u_feedback/pf_data[2]/D
+
+The ``pf_data`` registers stay at +27 to +32 ps (no earlier net or tap
+within reach, FLW-0522).
 
 The fix stage was tried first in a scratch folder on the router's result
 (before the repair), with that result's extraction: 21 pins over the slew
