@@ -133,10 +133,12 @@ Open:
   don't-use list. The seventh route run finished (the hold repair on global routes ended
   at its buffer limit after about 40 minutes, 763 hold buffers; detailed route 1 h 14 min, no violation left). Its global
   routes put the 32 `pf_data` port registers 74 ps after the mean (sign-off allows 47.2), behind a clock gate
-  that the port pass had hung 143 um from its new net's driver; the repair stage now buffers such far clock loads
-  and gives a late gate of port registers a faster gate (`flow/clock_reach.tcl`; +74 to +31 ps on those global
-  routes, in a scratch session). The repair, fix and final stages of that run follow; their figures are in the run
-  record as they come.
+  that the port pass had hung 143 um from its new net's driver, and its routed wires three registers behind the
+  feedback unit's gate 58 ps before it. The repair stage now edits the clock first, in a session of its own
+  (`flow/route_clock.tcl`: the clock split, then `flow/clock_reach.tcl`, which buffers far clock loads, gives a late
+  gate of port registers a faster gate, and moves or taps gated port registers below their own gate); on the
+  routed wires the port pass then read every port register within 32.5 ps of the mean. The repair, fix and final
+  stages of that run follow; their figures are in the run record as they come.
 - Slew at SS, third attempt: the new stage `fix` repairs the pins still over the limit after the routed repair and
   routes only their nets. It has not yet run on this block; the two earlier attempts (r31, r33) left 31 and 10 pins.
 
