@@ -28,4 +28,36 @@ source $::env(MSP_FLOW_DIR)/route_ports.tcl
 source $::env(MSP_FLOW_DIR)/clock_reach.tcl
 clock_reach $::env(RESULTS_DIR)/5_2_route_eco.spef
 
+# The port pass's taps (rp_chain) stand where the chain puts them, off the
+# site grid, and the repair legalizes only the cells that it changes itself:
+# on r35 it stopped on five such buffers (DPL-0033, site aligned check). So
+# every cell off the grid is legalized here with every other cell fixed.
+set block [ord::get_db_block]
+set row  [lindex [$block getRows] 0]
+lassign [$row getOrigin] row_x row_y
+set site_width  [[$row getSite] getWidth]
+set site_height [[$row getSite] getHeight]
+set locked {}
+set loose 0
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { ($x - $row_x) % $site_width != 0 || ($y - $row_y) % $site_height != 0 } {
+    incr loose
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+utl::info FLW 558 "$loose cells off the site grid legalized."
+if { $loose > 0 } {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_clock.odb
