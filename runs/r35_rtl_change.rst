@@ -347,7 +347,23 @@ Its detailed route was stopped 16 minutes in, at 30% of its first pass, at
 wire FIXED, and it held 41 GB (swap in use beside the repair stage). So
 the stage costs a whole first pass of the router.
 
-Fix and final stages
---------------------
+The fourth start legalized the five tap buffers first (the third stopped
+after the repair's placement with DPL-0033, site aligned check, on them,
+since the repair legalizes only the cells that it changes itself). Its
+detailed route took 1 h 13 min at 12 threads (peak 47.8 GB), with no
+violation left and 904,963 um of wire. The flow's extraction of the result:
 
-They follow the repair stage in the same run.
+.. code-block:: text
+
+   [INFO DRT-0199] Number of violations, by pass: 30112, 3880, 2895, 43, 5, 5, 0
+   Routed, after repair:
+     slow  max worst   -16.0 at u_engine/block_context[0].unit/mac/q_i[10]/D
+     fast  min worst     0.0 at u_equalizer/u_lane_a/weight_q[18]/D
+   tns max -96.6
+   [INFO FLW-0524] Port registers on routed wires: mean 571.5 ps, 437 registers, worst u_intake/port_data_q\[50\] -26.5 ps, 0 moved, 0 on new taps.
+
+So on the routed wires setup at SS misses by 16 ps in the engine's
+multiplier (r33's repair left +1.9 ps), hold is at zero at FF, and every
+port register is within 26.5 ps of the mean. Work stopped here: the fix
+and final stages, the sign-off runs, the late change and the hand-off were
+not run on this layout.

@@ -137,8 +137,10 @@ Open:
   feedback unit's gate 58 ps before it. The repair stage now edits the clock first, in a session of its own
   (`flow/route_clock.tcl`: the clock split, then `flow/clock_reach.tcl`, which buffers far clock loads, gives a late
   gate of port registers a faster gate, and moves or taps gated port registers below their own gate); on the
-  routed wires the port pass then read every port register within 32.5 ps of the mean. The repair, fix and final
-  stages of that run follow; their figures are in the run record as they come.
+  routed wires the port pass then read every port register within 32.5 ps of the mean. The repair stage then finished
+  (detailed route 1 h 13 min, no violation left): on the flow's extraction setup at SS misses by 16.0 ps
+  (`u_engine/.../mac/q_i[10]`, TNS -96.6 ps), hold is at 0.0 ps at FF, and every port register is within 26.5 ps of
+  the mean. The fix and final stages, both sign-offs, the late change and the hand-off have not yet run on it.
 - Slew at SS, third attempt: the new stage `fix` repairs the pins still over the limit after the routed repair and
   routes only their nets. It has not yet run on this block; the two earlier attempts (r31, r33) left 31 and 10 pins.
 
