@@ -126,14 +126,12 @@ $(STAMPS)/repair.done: $(STAMPS)/repair.hash $(STAMPS)/route.done
 	touch $@
 
 # The last repair (flow/route_fix.tcl) buffers the nets still over the slew
-# limit on the extraction of the repaired database (flow/route_rcx_fix.tcl),
-# repairs setup and hold there, and routes only the changed nets again; the
-# fill step follows. MSP_ROUTE_FIX = 0, the default, sends the repaired
-# database to fill as it is: on r35's repaired database the stage's second
-# route, of the nets of the router's last violations, left nets unrouted
-# (run record r35), so it is not yet part of the flow. The setting is part
-# of the stage's stamp.
-MSP_ROUTE_FIX ?= 0
+# or capacitance limit on the extraction of the repaired database
+# (flow/route_rcx_fix.tcl), repairs setup and hold there, and routes again
+# only the changed nets and the nets whose wires run over a new or moved
+# cell; the fill step follows. MSP_ROUTE_FIX = 0 sends the repaired database
+# to fill as it is. The setting is part of the stage's stamp.
+MSP_ROUTE_FIX ?= 1
 SETTINGS_fix  := MSP_ROUTE_FIX=$(MSP_ROUTE_FIX)
 
 $(STAMPS)/fix.done: $(STAMPS)/fix.hash $(STAMPS)/repair.done

@@ -164,6 +164,63 @@ proc fix_wire_type { net type } {
   return 1
 }
 
+# Whether a wire has a shape on one of the given layers, or a via to one,
+# over one of the boxes ({xMin yMin xMax yMax} in database units). Each path
+# is followed point by point; a path that starts at a junction starts from
+# that junction's point.
+proc fix_wire_crosses { wire boxes layers halfwidth } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points [dict create]
+  set prev {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == 12 } {
+      break
+    }
+    switch -- $op {
+      0 - 3 { set prev {} }
+      1 - 2 {
+        set junction [$decoder getJunctionValue]
+        set prev [expr { [dict exists $points $junction] ? [dict get $points $junction] : {} }]
+      }
+      4 - 5 - 6 - 7 {
+        set layer [[$decoder getLayer] getName]
+        if { $op == 4 || $op == 5 } {
+          lassign [$decoder getPoint] x y
+          set check [expr { $layer in $layers }]
+        } elseif { $prev ne "" } {
+          lassign $prev x y prev_layer
+          set check [expr { $layer in $layers || $prev_layer in $layers }]
+        } else {
+          continue
+        }
+        if { $prev ne "" } {
+          lassign $prev px py
+        } else {
+          set px $x
+          set py $y
+        }
+        if { $check } {
+          set x0 [expr { min($x, $px) - $halfwidth }]
+          set x1 [expr { max($x, $px) + $halfwidth }]
+          set y0 [expr { min($y, $py) - $halfwidth }]
+          set y1 [expr { max($y, $py) + $halfwidth }]
+          foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if { $x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1 } {
+              return 1
+            }
+          }
+        }
+        set prev [list $x $y $layer]
+        dict set points [$decoder getJunctionId] $prev
+      }
+    }
+  }
+  return 0
+}
+
 proc fix_report { title } {
   puts "$title:"
   foreach corner $::env(CORNERS) {
@@ -379,6 +436,45 @@ dict for {name pins} [fix_net_signatures $block] {
 global_route -end_incremental
 utl::info FLW 524 "Slew fix: [dict size $changed] nets to route again."
 
+# A kept net whose wires on M1 or M2, or a via from them, run over a new or
+# moved cell would hold the tracks to that cell's pins as a FIXED obstacle
+# (r35: two M2 shorts inside two new buffers, between the buffer's input
+# net and a kept neighbour, left through 20 passes and a second route).
+# Such a net loses its wires and keeps its guides, so that the router lays
+# it again around the new pins; a clock net among them is named. Every
+# kept wire is read this way (30 s on r35's 148,600 nets).
+set placed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells_before $name]
+       || [dict get $cells_before $name] ne "[fix_footprint $inst]:[$inst getLocation]" } {
+    set box [$inst getBBox]
+    lappend placed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set halfwidth [expr { round(0.02 * $micron) }]
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]] } {
+    continue
+  }
+  if { ![fix_wire_crosses $wire $placed_boxes {M1 M2} $halfwidth] } {
+    continue
+  }
+  if { [$net getSigType] eq "CLOCK" } {
+    utl::info FLW 535 "Clock net [$net getName] runs over a new or moved cell."
+  }
+  if { [llength [$net getGuides]] == 0 } {
+    utl::warn FLW 536 "Net [$net getName] runs over a new or moved cell and has no guides: it keeps its wires."
+    continue
+  }
+  odb::dbWire_destroy $wire
+  dict set changed [$net getName] 1
+  incr crossing
+}
+utl::info FLW 537 "Slew fix: $crossing kept nets run over [llength $placed_boxes] new or moved cells and are routed again from their guides."
+
 # The router routes every net that has guides, wired or not, so a net that
 # keeps its wires loses its guides, and its wire is made FIXED, so that the
 # router takes it as a neighbour and never routes it. The guides are kept
@@ -555,6 +651,7 @@ if { [llength $moved] > 0 } {
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_fix_antennas.log
 if { ![design_is_routed] } {
+  design_is_routed -verbose
   error "Design has unrouted nets."
 }
 report_design_area
