@@ -34,8 +34,14 @@ set ::all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt
   $additional_args {-drc_report_iter_step 5}]
 
 # The repair times the nets that it changes on Steiner trees, and their
-# routes come out longer, so it asks for 10% under the limit.
+# routes come out longer, so it asks for 10% under the slew limit. A net
+# over its capacitance limit on the extraction can read under it on its
+# Steiner tree (r36: 23.5 fF extracted on a 99 um net with one load), so
+# such a net is buffered to 30% under the limit. Pins within 2% of their
+# capacitance limit are taken as over it.
 set slew_margin [expr { [info exists ::env(MSP_FIX_SLEW_MARGIN)] ? $::env(MSP_FIX_SLEW_MARGIN) : 10 }]
+set cap_margin  [expr { [info exists ::env(MSP_FIX_CAP_MARGIN)] ? $::env(MSP_FIX_CAP_MARGIN) : 30 }]
+set cap_near    [expr { [info exists ::env(MSP_FIX_CAP_NEAR)] ? $::env(MSP_FIX_CAP_NEAR) : 2 }]
 
 # Setup and hold margins (ps) of the repair after it. The repair times the
 # nets of each cell that it changes on Steiner estimates, not on their
@@ -62,6 +68,25 @@ proc fix_slew_violators { } {
   set text [sta::redirect_string_end]
   return [regexp -all -inline \
     {Pin (\S+) [\^v] \(corner (\S+)\)\s+max slew\s+(\S+)\s+slew\s+(\S+)} $text]
+}
+
+# The pins whose load is within margin% of their capacitance limit at any
+# corner, each with its corner, limit and load. The checker's list of
+# violators (-violators) gave no pin on r36's final database while its list
+# of the worst pins read u_engine/block_context[0].unit/_19737_/Y at 23.52 fF
+# against 23.04, as sign-off did; so the worst pins are read and filtered.
+proc fix_cap_violators { margin } {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 200 -verbose
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {- name corner limit cap} [regexp -all -inline \
+      {Pin (\S+) [\^v] \(corner (\S+)\)\s+max capacitance\s+(\S+)\s+capacitance\s+(\S+)} $text] {
+    if { $cap >= $limit * (1.0 - $margin / 100.0) } {
+      lappend pins $name $corner $limit $cap
+    }
+  }
+  return $pins
 }
 
 # Each net's wire data, entry by entry, to tell later which wires changed.
@@ -232,7 +257,8 @@ proc fix_report { title } {
       }
     }
   }
-  puts "  [sta::max_slew_violation_count] pins over their slew limit"
+  puts "  [sta::max_slew_violation_count] pins over their slew limit,\
+    [expr {[llength [fix_cap_violators 0]] / 4}] over their capacitance limit"
 }
 
 proc fix_worst { side } {
@@ -303,11 +329,38 @@ foreach {- name corner limit slew} $violators {
 }
 utl::info FLW 523 "Slew fix: [expr {[llength $violators] / 5}] pins over their limit, on [dict size $nets] nets."
 
+# Nets over, or within cap_near% of, a capacitance limit
+set cap_nets [dict create]
+set cap_pins [fix_cap_violators $cap_near]
+foreach {name corner limit cap} $cap_pins {
+  puts [format "  %-60s %-5s load %7.2f limit %7.2f" $name $corner $cap $limit]
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set pin [get_ports -quiet $name]
+  }
+  if { $pin eq "" } {
+    utl::warn FLW 538 "Pin $name of the capacitance report is not found."
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if { [$db_net getSigType] in {CLOCK POWER GROUND} || [$db_net isDoNotTouch] } {
+    utl::warn FLW 522 "Net [get_full_name $net] of $name is a clock or don't-touch net and is left alone."
+    continue
+  }
+  dict set cap_nets [get_full_name $net] $net
+}
+utl::info FLW 539 "Capacitance fix: [expr {[llength $cap_pins] / 4}] pins within $cap_near% of their limit or over it, on [dict size $cap_nets] nets."
+
 set setup_worst [fix_worst max]
 set hold_worst  [fix_worst min]
 utl::info FLW 532 [format "Setup and hold repair: worst setup %.1f ps (margin %s), worst hold %.1f ps (margin %s)." \
   $setup_worst $setup_margin $hold_worst $hold_margin]
-if { [dict size $nets] == 0 && $setup_worst >= $setup_margin && $hold_worst >= $hold_margin } {
+if { [dict size $nets] == 0 && [dict size $cap_nets] == 0 && $setup_worst >= $setup_margin
+     && $hold_worst >= $hold_margin } {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
 }
@@ -330,9 +383,14 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src placement
 global_route -start_incremental
 foreach name [dict keys $nets] {
-  rsz::repair_net_cmd [dict get $nets $name] 0 $slew_margin 0
+  rsz::repair_net_cmd [dict get $nets $name] 0 $slew_margin [expr { [dict exists $cap_nets $name] ? $cap_margin : 0 }]
 }
-fix_report "After slew repair, changed nets estimated"
+foreach name [dict keys $cap_nets] {
+  if { ![dict exists $nets $name] } {
+    rsz::repair_net_cmd [dict get $cap_nets $name] 0 $slew_margin $cap_margin
+  }
+}
+fix_report "After slew and capacitance repair, changed nets estimated"
 
 # Setup, then hold guarding part of the setup margin. Inside the router's
 # incremental round the setup repair of route_eco.tcl once stopped on
@@ -665,4 +723,7 @@ fix_read_spef $::env(RESULTS_DIR)/5_2_route_fixed.spef
 fix_report "Routed, after slew fix"
 foreach {- name corner limit slew} [fix_slew_violators] {
   puts [format "  %-60s %-5s slew %7.1f limit %7.1f" $name $corner $slew $limit]
+}
+foreach {name corner limit cap} [fix_cap_violators 0] {
+  puts [format "  %-60s %-5s load %7.2f limit %7.2f" $name $corner $cap $limit]
 }
