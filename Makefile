@@ -52,7 +52,7 @@ INPUTS_place     ?= flow/place.tcl flow/place_repair.tcl flow/channel_clear.tcl 
 INPUTS_cts       ?= flow/cts_pre.tcl flow/cts.tcl flow/cts_ports.tcl flow/clock_split.tcl flow/hold_cells.tcl
 INPUTS_route     ?= flow/hold_cells.tcl flow/grt_ports.tcl flow/cts_ports.tcl flow/eco.tcl flow/route_ports.tcl
 INPUTS_repair    ?= flow/hold_cells.tcl flow/route_rcx.tcl flow/clock_split.tcl flow/clock_reach.tcl flow/route_clock.tcl flow/route_eco.tcl flow/eco.tcl flow/route_ports.tcl flow/cts_ports.tcl
-INPUTS_fix       ?= flow/route_rcx_fix.tcl flow/route_fix.tcl
+INPUTS_fix       ?= flow/route_rcx_fix.tcl flow/route_fix.tcl flow/route_swap.tcl
 INPUTS_final     ?=
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
@@ -118,10 +118,10 @@ MSP_ROUTE_ECO ?= 1
 $(STAMPS)/repair.done: $(STAMPS)/repair.hash $(STAMPS)/route.done
 	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
 	if [ "$(MSP_ROUTE_ECO)" = 1 ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_rcx.tcl RUN_LOG_NAME_STEM=5_2_route_rcx; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clock.tcl RUN_LOG_NAME_STEM=5_2_route_clock; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_rcx.tcl RUN_LOG_NAME_STEM=5_2_route_rcx && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_clock.tcl RUN_LOG_NAME_STEM=5_2_route_clock && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco; \
-	fi
+	else :; fi
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_repaired.odb
 	touch $@
 
@@ -129,7 +129,9 @@ $(STAMPS)/repair.done: $(STAMPS)/repair.hash $(STAMPS)/route.done
 # or capacitance limit on the extraction of the repaired database
 # (flow/route_rcx_fix.tcl), repairs setup and hold there, and routes again
 # only the changed nets and the nets whose wires run over a new or moved
-# cell; the fill step follows. MSP_ROUTE_FIX = 0 sends the repaired database
+# cell. flow/route_swap.tcl then swaps the cells of the paths still under 5
+# ps of setup to SLVT, timed on the extraction of that route, with no wire
+# changed; the fill step follows. MSP_ROUTE_FIX = 0 sends the repaired database
 # to fill as it is. The setting is part of the stage's stamp.
 MSP_ROUTE_FIX ?= 1
 SETTINGS_fix  := MSP_ROUTE_FIX=$(MSP_ROUTE_FIX)
@@ -137,9 +139,10 @@ SETTINGS_fix  := MSP_ROUTE_FIX=$(MSP_ROUTE_FIX)
 $(STAMPS)/fix.done: $(STAMPS)/fix.hash $(STAMPS)/repair.done
 	cp $(RESULTS)/5_2_route_repaired.odb $(RESULTS)/5_2_route.odb
 	if [ "$(MSP_ROUTE_FIX)" = 1 ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_rcx_fix.tcl RUN_LOG_NAME_STEM=5_2_route_rcx_fix; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix; \
-	fi
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_rcx_fix.tcl RUN_LOG_NAME_STEM=5_2_route_rcx_fix && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl RUN_LOG_NAME_STEM=5_2_route_swap; \
+	else :; fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
