@@ -19,8 +19,8 @@ The main physical figures are given below.
 Item            Value                                              Source
 ==============  =================================================  ========================================
 Die             273.78 x 228.96 um                                 The specification, section 9.1
-Core            269.46 x 224.64 um, 57.2% utilization when routed  The specification, section 9.1, run r35
-Signal routing  M2 to M7                                           Run r35
+Core            269.46 x 224.64 um, 57.2% utilization when routed  The specification, section 9.1, run r38
+Signal routing  M2 to M7                                           Run r38
 Supply layers   M8 and M9 carry power only                         The specification, section 11
 Supply          0.7 V (TT), sign-off also at SS (0.63 V, 100 C)    The specification, sections 2 and 11.1
                 and FF
@@ -34,9 +34,9 @@ three (``asap7sc7p5t_*_{L,R,SL}VT_{SS,TT,FF}_nldm``) and with the libraries of
 the two fakeram macros.
 
 The design is not signed off. The RTL was changed after runs r33 and r34 (the
-detector's layer-4 slicer and the APB reset of the port flops). Run r35 is the
+detector's layer-4 slicer and the APB reset of the port flops). Run r38 is the
 base revision's layout of the changed RTL, judged by the whole sign-off run;
-the items it left open are listed in section 10. The late change has not yet
+its status is given in section 10. The late change has not yet
 been laid out from the changed RTL, so its figures (run r34) are of the RTL
 before the change. Each measured figure in these notes names the run it comes from.
 The SRAM macros have a typical view only, so every figure that rests on them
@@ -67,7 +67,7 @@ Mixed sets               At most one vector an update (one in  None
                          the 8 updates of the mixed-set run,
                          run r28)
 Block cycle counts       The specification, section 6.4        The same
-Layout                   Routed to GDS (run r35)               Routed to GDS from the base layout (run r34,
+Layout                   Routed to GDS (run r38)               Routed to GDS from the base layout (run r34,
                                                                RTL before the r35 change)
 =======================  ====================================  ==============================================
 
@@ -115,16 +115,16 @@ clock balance. The figures are given below.
 ====================================  ==========================  ========================================  =======
 Figure                                Limit                       Measured                                  Source
 ====================================  ==========================  ========================================  =======
-Mean insertion delay, port registers  None                        0.533 ns at SS (0.523 ns in run r33)      Run r35
-Port-register arrival from the mean   47.2 ps (5% of the period)  25.0 / 22.0 / 21.2 ps, SS / TT / FF       Run r35
-Clock-pin slew at TT                  60 ps                       43.7 ps                                   Run r35
+Mean insertion delay, port registers  None                        0.533 ns at SS (0.523 ns in run r33)      Run r38
+Port-register arrival from the mean   47.2 ps (5% of the period)  25.0 / 22.0 / 21.2 ps, SS / TT / FF       Run r38
+Clock-pin slew at TT                  60 ps                       43.7 ps                                   Run r38
 ====================================  ==========================  ========================================  =======
 
 The insertion delay counts from the ``clk`` pin driven by the constraints'
 ``BUFx2`` driving cell, and the clock input itself takes 80 to 114 ps of it
 (run r15). The tree's port passes hang each group of port registers on the
 tree net that brings it to the mean, at the tree, on the global routes and on
-the routed wires; in run r35 all 436 port registers of ``clk`` read within
+the routed wires; in run r38 all 436 port registers of ``clk`` read within
 the window at every corner, the worst ``u_feedback/pf_data[17]`` at SS.
 The figures change with each layout, so the chip must balance to the
 insertion delay of the final layout's views (``make handoff``).
@@ -239,7 +239,7 @@ Every input, the clocks included, is driven in the constraints by a
 5 fF (``set_load``). The block's timing does not hold for a weaker driver or
 a larger load than these.
 
-In run r35 every port path meets setup and hold at SS, TT and FF in both
+In run r38 every port path meets setup and hold at SS, TT and FF in both
 modes, with the port registers within 25.0 ps of their mean arrival at SS
 (section 3).
 
@@ -260,8 +260,8 @@ No chain crosses between the clocks, and no chain ends on the first stage of
 a synchronizer. The ASAP7 scan flops (``SDFH*``) have an inverted output (QN)
 only, so a chain may invert its data. The pattern tools must take each
 chain's polarity from the stitched netlist. The project's scan shift
-simulation passed through all nine chains on the layouts of runs r33, r34
-and r35.
+simulation passed through all nine chains on the layouts of runs r33, r34,
+r35 and r38.
 
 ``scan_en`` is driven by the tester and held constant in each mode, at 0 in
 the ``func`` mode and at 1 in the ``shift`` mode, where both clocks run at
@@ -295,10 +295,10 @@ load, at TT and at the period of the constraints.
 ===========================================  ==============================  ==========================
 Figure                                       Value                           Source
 ===========================================  ==============================  ==========================
-Workload power at TT                         94.85 mW (estimate)             Run r35, sign-off
-Standard cells, clock tree included          35.02 mW                        Run r35, sign-off
-SRAM macros, as counted                      59.83 mW (estimate)             Run r35, sign-off
-Idle power, cells at TT with the clock tree  11.4% of full load (4.71 of     Run r35, own measurement
+Workload power at TT                         94.85 mW (estimate)             Run r38, sign-off
+Standard cells, clock tree included          35.02 mW                        Run r38, sign-off
+SRAM macros, as counted                      59.83 mW (estimate)             Run r38, sign-off
+Idle power, cells at TT with the clock tree  11.4% of full load (4.71 of     Run r38, own measurement
                                              41.16 mW), limit 15%
 ===========================================  ==============================  ==========================
 
@@ -307,7 +307,7 @@ The twelve macros' typical views give 2.98 to 2.99 mW each on the workload,
 runs r28 and r14 too). The specification allows a further 2.0 mW for each
 macro (section 11), which sign-off adds to each macro's typical-view power, so
 each macro is counted at about 4.98 mW and the twelve at 59.83 mW. The power
-figure of 94.85 mW (run r35) includes that allowance (24.0 mW), and the static drop of
+figure of 94.85 mW (run r38) includes that allowance (24.0 mW), and the static drop of
 section 8 is computed from the same per-macro figures. Both figures therefore
 rest on the typical views and are estimates. The idle figure counts standard
 cells only.
@@ -329,8 +329,8 @@ workload power of the run named, with the macros counted as in section 7.
 =======  ======  ==========================  ============================  ==================================
 Rail     Limit   Grid of run r14             Redesigned grid (run r16)     Redesigned grid, routed
 =======  ======  ==========================  ============================  ==================================
-VSS      3%      6.18%, 43.2 mV (estimate)   2.07%, 14.5 mV (estimate)     2.58%, 18.1 mV (run r35, sign-off)
-VDD      3%      4.72%, 33.0 mV (estimate)   2.44%, 17.1 mV (estimate)     2.66%, 18.6 mV (run r35, sign-off)
+VSS      3%      6.18%, 43.2 mV (estimate)   2.07%, 14.5 mV (estimate)     2.58%, 18.1 mV (run r38, sign-off)
+VDD      3%      4.72%, 33.0 mV (estimate)   2.44%, 17.1 mV (estimate)     2.66%, 18.6 mV (run r38, sign-off)
 =======  ======  ==========================  ============================  ==================================
 
 The figures of run r16 were measured on the routed layout of run r14 with its
@@ -338,8 +338,8 @@ grid replaced by the redesigned one. Run r21 routed a layout on the
 redesigned grid (VDD 2.62%, VSS 1.99%), and the sign-off's drop check passed
 on it at 81 source points a rail. In run r28 the drop rose to 2.88% and
 2.86%, in runs r31 and r33 to 2.92% (VDD) and 2.89% (VSS), with the worst
-points at the clock buffers near (148.7, 57.5) um, and in run r35 it was
-2.66% (VDD, at (148.7, 68.9) um) and 2.58% (VSS). The margin to the 3% limit
+points at the clock buffers near (148.7, 57.5) um, and in runs r35 and r38
+it was 2.66% (VDD, at (148.7, 68.9) um) and 2.58% (VSS). The margin to the 3% limit
 is 0.34% of the supply (2.4 mV), so any change of the grid, the sites or the
 power near that point must be checked again.
 
@@ -366,33 +366,24 @@ transmitter keeps its last precoder for that block.
 10 Sign-off status
 ==================
 
-The design is not signed off. In run r35 the whole sign-off run judged the
-base revision's layout of the changed RTL (the repair on the routed database,
-then every net routed again, as in run r33) in the ``func`` and ``shift``
-modes at SS, TT and FF. Hold at every corner (+0.03 ps at FF), setup at TT
-and FF, the static drop (VDD 2.66%, VSS 2.58%), DRC in the 129 of 644
-windows drawn, routing (no marker), port-register arrival, clock-pin slew,
-pin slew at TT and FF, function, the logic check against the RTL,
-equivalence with the synthesized netlist, LVS, power and the constraints
-passed. The items below are open, each in the sign-off's pending list with
-the same figure.
+The design is not signed off: the late change has no layout of the changed
+RTL. In run r38 the whole sign-off run judged the base revision's layout of
+the changed RTL (the repair on the routed database and every net routed
+again, as in run r35, then the fix stage: slew and capacitance buffers,
+setup and hold repair on the extraction of the routed wires, only the
+changed nets and the nets over new cells routed again, and threshold swaps
+timed on that route's extraction) in the ``func`` and ``shift`` modes at SS,
+TT and FF. Every check passed except the comparison of its figures with those
+recorded from run r35 (the record of run r38's figures is still to be
+written), so its verdict is not yet a pass. Setup at every corner (+11.1 ps at SS), hold at
+every corner (+3.7 ps at FF), pin slew (worst 0.317 ns at SS) and output
+capacitance (worst 20.4 fF against 23.04), the static drop (VDD 2.66%, VSS
+2.58%), DRC in the 129 of 644 windows drawn, routing (no marker),
+port-register arrival, clock-pin slew, function, the logic check against the
+RTL, equivalence with the synthesized netlist, LVS, power and the
+constraints passed.
 
-Setup, SS, func mode
-   -16.0 ps on 12 endpoints in the engine's multiplier, worst
-   ``u_engine/block_context[0].unit/mac/q_i[10]/D``, run r35 (+1.9 ps in
-   run r33). Open.
-
-Pin slew, SS, both modes
-   9 pins over 0.32 ns, worst 0.339 ns at
-   ``u_engine/block_context[0].unit/_30571_/A1``, run r35, on long nets
-   between the store and the engine or the intake (run r33: 10 pins, 0.349
-   ns). Open.
-
-Output capacitance, every corner, both modes
-   One pin, ``u_engine/block_context[0].unit/_19732_/Y``, drives 24.5 to
-   24.6 fF against its limit of 23.04 fF, run r35 (none in run r33). Open.
-
-The DRC check also reported 60,942 markers in rules that it does not
+The DRC check also reported 60,995 markers in rules that it does not
 judge; these were not investigated.
 
 The late change's last whole sign-off run (run r34, on the layout of run

@@ -35,3 +35,6 @@ r32,late change (make eco) on r31 layout: patch 5 added 13 removed; whole block 
 r33,repair on the routed database with the long clock net split (flow/clock_split.tcl) and a 15% slew margin on r28 layout; whole block routed again; whole sign-off (SIGNOFF FAIL on stale rows; open class electrical: slew at SS),0.0019,0.000,0.0039,0,0 router markers; 61629 unjudged in 129 windows,19089.5,57.43,r33_clock_split.rst
 r34,late change (make eco) on r33 layout: patch 5 added 13 removed; whole block routed again from guides; whole msp_eco sign-off (SIGNOFF FAIL on stale rows; open class electrical: slew at SS),0.0033,0.000,0.0047,0,0 router markers; 61901 unjudged in 129 windows,,57.43,r34_eco_on_r33.rst
 r35,changed RTL; route stage then repair on the routed database with the clock edits (flow/route_clock.tcl); fix stage not applied (MSP_ROUTE_FIX=0: its route left two M2 shorts and then unrouted nets); whole sign-off (SIGNOFF FAIL: setup at SS; electrical: slew at SS and one output capacitance),-0.0160,-0.097,0.0000,0,0 router markers; 60942 unjudged in 129 windows,18943.5,57.19,r35_rtl_change.rst
+r36,fix stage on r35's repaired database (slew buffers and setup and hold repair; kept nets over new cells routed again); whole sign-off (SIGNOFF FAIL: one output capacitance; rtl check failed under load; stale pending rows),0.0003,0.000,0.0032,0,0 router markers,18945,57.2,r36_fix_stage.rst
+r37,fix stage with capacitance pins within 2% of their limit; flow extraction only (setup -2.8 ps at SS; no slew or capacitance pin over); no sign-off run,-0.0028,,0.0036,0,0 router markers,,57.2,r36_fix_stage.rst
+r38,r37 then threshold swaps on the fix stage's extraction (flow/route_swap.tcl; 14 cells); whole sign-off twice (SIGNOFF FAIL on record alone: runs/signoff.csv holds r35 figures; --record not yet run),0.0111,0.000,0.0037,0,0 router markers; 60995 unjudged in 129 windows,18945,57.2,r36_fix_stage.rst

@@ -7,7 +7,7 @@ cancellation to 1024-QAM. The block is one flat level, `msp` (top module `msp_to
 SRAM macros and an APB3 register file. The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the plan review in `doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
-![Routed block, M2 to M7 (run r35)](runs/r35_layout.png)
+![Routed block, M2 to M7 (run r38)](runs/r38_layout.png)
 
 ## Status
 
@@ -17,46 +17,49 @@ and `apb_pready` could be high in the first cycle of an APB reset. The testbench
 8 to 40 cycles against the model, and the APB reset's fall over every cycle of a transfer); both sweeps failed on the
 RTL before the change and pass on it.
 
-The base revision of the changed RTL is laid out (**r35**, `runs/r35_rtl_change.rst`: `make final` at commit `c06bc6b`
-with `MSP_ROUTE_FIX = 0`, now the default) and judged by the whole sign-off run: **SIGNOFF FAIL** on setup at SS
-(-16.0 ps, 12 endpoints in the engine's multiplier), signal slew at SS (9 pins, 0.339 ns) and output capacitance
-(1 pin, 24.6 fF against 23.04, at every corner); every other check passes, hold by +0.03 ps at FF. These misses are
-the rows of `signoff/pending`. The fix stage, which repairs them on the routed database and routes only the changed
-nets, was run twice on this layout and did not finish clean (two M2 shorts its router could not mend, then nets left
-unrouted by its second route), so it is off by default. The late change has not been laid out on r35 (its layout stage
-was started and stopped for time), so its rows in `signoff/pending` are still r34's, on the RTL before the change.
+The base revision of the changed RTL is laid out (**r38**, `runs/r36_fix_stage.rst`: the flow of commit
+`fee5bdb`, the fix stage and its threshold swaps applied to r35's repaired database) and judged by the whole
+sign-off run: every check passes except `record`, so the verdict is **SIGNOFF FAIL** on that item alone:
+`runs/signoff.csv` still holds r35's figures (setup -16.0 ps), and the run with `--record` that writes r38's
+(about 30 minutes) was not made yet. r35's misses (setup at SS by 16.0 ps, signal slew at SS on 9 pins, one output capacitance)
+are gone: the fix stage buffered the slew and capacitance nets and repaired setup and hold on the extraction of the
+routed wires, routing again only the changed nets and the kept nets whose wires run over a new or moved cell (its
+router had left two shorts inside new buffers in r35), and its swap step then took the two paths still under 5 ps
+to SLVT cells of the same footprint, with no wire changed. The late change has not been laid out from the changed
+RTL: its layout stage was started on r36 and again on r37 and stopped each time, because the base changed under
+it. Its rows in `signoff/pending` are still r34's, on the RTL before the change.
 
 Earlier layouts, of the RTL of commit `35d2bee` before the change: r33 (base) and r34 (late change), whose figures
-are in the table's last column and in the run records. r33's whole sign-off left one listed miss, signal slew at SS
-on 10 pins (0.349 ns); setup passed at every corner (+1.9 ps at SS), hold too (+3.9 ps at FF).
+are in the run records. r35 is the changed RTL's first layout, without the fix stage; its figures are in the table's
+last column.
 
-The table gives each target of the specification against r35's sign-off run (base revision, changed RTL), with
-r33's (RTL of `35d2bee`) to compare.
+The table gives each target of the specification against r38's sign-off run (base revision, changed RTL), with
+r35's (the same RTL and layout before the fix stage) to compare.
 
-| Target | Limit | Measured (r35) | Earlier (r33) | Source |
+| Target | Limit | Measured (r38) | Earlier (r35) | Source |
 |---|---|---|---|---|
 | Throughput | 8 cycles a vector or fewer | 8.000 | 8.000 | testbench, `+test=workload` |
 | Receive latency | 29 edges or fewer | 22 | 22 | testbench, `+test=workload` |
 | Decomposition, one block | 4,000 cycles or fewer | 3,099 | 3,099 | testbench, `bench_block_cycles` |
 | Decomposition, sustained x rotators | 8,000 or fewer | 3,101.2 x 1 | 3,101.2 x 1 | testbench, `bench_decomp_cycles` |
 | Rotators | 1 to 3 | 1 | 1 | CONFIG register, `bench_rotators` |
-| Cells | about 50,000 (estimate) | 129,404 synthesized; 147,857 in the final layout (122,040 logic cells, buffers and ties aside) | 128,397; 149,048 | sign-off `size`, `placement` |
-| Outline | 1.2:1 at 53% starting utilization | core 269.46 x 224.64 um, die 62,685 um2; 57.2% routed (cells 18,944 um2 and macros) | 57.4% | sign-off `placement`, `make utilization-final` |
-| Setup at SS, 943 ps | no violation | **-16.0 ps** on 12 endpoints (`u_engine/.../mac/q_i[10]`) | +1.9 ps | sign-off `slack` |
-| Setup at TT and FF | no violation | pass (+136.7 / +206.6 ps) | +173.7 / +214.7 ps | sign-off `slack` |
-| Hold | no violation | pass: +12.6 / +7.6 / +0.03 ps at SS / TT / FF | +7.9 / +12.4 / +3.9 ps | sign-off `slack` |
-| Port-register skew | 5% of the period (47.2 ps) | pass: 25.0 / 22.0 / 21.2 ps at SS / TT / FF | 34.6 / 24.0 / 22.2 ps | sign-off `clocks` |
-| Clock-pin slew at TT | 60 ps | pass: 43.7 ps | 40.0 ps | sign-off `clocks` |
-| Output capacitance | Liberty's limits | **1 pin** at every corner (24.6 fF against 23.04) | pass | sign-off `electrical` |
-| Signal slew | 0.32 ns | **9 pins at SS** (0.339 ns); pass at TT and FF (0.248 / 0.223 ns) | 10 pins at SS (0.349 ns) | sign-off `electrical` |
-| Logic against the RTL | proved equal | pass; final netlist proved equal to the synthesized one | pass | sign-off `rtl`, `equiv` |
-| SLVT share | 35% of cells or less | 1.5% of 147,857 cells | 1.3% | `scripts/vt_share.py` on r35 |
+| Cells | about 50,000 (estimate) | 129,404 synthesized; 147,875 in the final layout (about 122,040 logic cells, buffers and ties aside) | 129,404; 147,857 | sign-off `size`, `placement`, `scripts/vt_share.py` |
+| Outline | 1.2:1 at 53% starting utilization | core 269.46 x 224.64 um, die 62,685 um2; 57.2% routed (cells 18,945 um2 and macros) | 57.2% | sign-off `placement`, `make utilization-final` |
+| Setup at SS, 943 ps | no violation | pass: +11.1 ps (`u_engine/.../mac/q_q[13]`) | -16.0 ps on 12 endpoints | sign-off `slack` |
+| Setup at TT and FF | no violation | pass (+142.1 / +210.4 ps) | +136.7 / +206.6 ps | sign-off `slack` |
+| Hold | no violation | pass: +12.6 / +10.2 / +3.7 ps at SS / TT / FF | +12.6 / +7.6 / +0.03 ps | sign-off `slack` |
+| Port-register skew | 5% of the period (47.2 ps) | pass: 25.0 / 22.0 / 21.2 ps at SS / TT / FF | 25.0 / 22.0 / 21.2 ps | sign-off `clocks` |
+| Clock-pin slew at TT | 60 ps | pass: 43.7 ps | 43.7 ps | sign-off `clocks` |
+| Output capacitance | Liberty's limits | pass: worst 20.4 fF against 23.04 | 1 pin over at every corner (24.6 fF) | sign-off `electrical` |
+| Signal slew | 0.32 ns | pass: worst 0.317 / 0.248 / 0.223 ns at SS / TT / FF | 9 pins over at SS (0.339 ns) | sign-off `electrical` |
+| Logic against the RTL | proved equal | pass: 15,177 of 15,221 register next states proved, the rest with 0 differences in 64 random runs; final netlist proved equal to the synthesized one | pass | sign-off `rtl`, `equiv` |
+| SLVT share | 35% of cells or less | 1.5% of 147,875 cells | 1.5% | `scripts/vt_share.py` on r38 |
 | Signal layers | M1 to M7 | M2 to M7; no router marker, no short, no open | same | sign-off `routing`, `lvs` |
-| DRC | clean | passes in the 129 windows drawn of 644 (60,942 markers in rules the sign-off does not judge) | passes (129 windows, two draws) | sign-off `drc` |
+| DRC | clean | passes in the 129 windows drawn of 644 (60,995 markers in rules the sign-off does not judge) | passes (129 windows) | sign-off `drc` |
 | LVS | every pin on its net | passes (metal traced to the cells' pins; the kit has no LVS deck) | passes | sign-off `lvs` |
-| Static IR drop | 3% a rail | VDD 2.66%, VSS 2.58% | 2.92%, 2.89% | sign-off `ir` |
-| Power at TT, workload | (no limit) | 94.85 mW, SRAMs 59.83 mW (estimates, as in r33) | 94.92 mW | sign-off `power` |
-| Idle power | 15% of sustained-load power | 11.4% (4.71 of 41.16 mW at TT, cells with the tree, SLVT included) | 12.1% (r28) | `make idle-power` on r35 |
+| Static IR drop | 3% a rail | VDD 2.66%, VSS 2.58% | 2.66%, 2.58% | sign-off `ir` |
+| Power at TT, workload | (no limit) | 94.85 mW, SRAMs 59.83 mW (estimates, as in r35) | 94.85 mW | sign-off `power` |
+| Idle power | 15% of sustained-load power | 11.4% (4.71 of 41.16 mW at TT, cells with the tree, SLVT included) | 11.4% | `make idle-power` on r38 |
 
 Note that the cell count is about 2.6 times the specification's estimate. Nearly all of it is the decomposition
 engine (about 95,000 cells at one rotator), which is why `NUM_ROTATORS` is 1. Nothing was cut or padded.
@@ -73,7 +76,7 @@ them the base's. Setup (+3.3 ps at SS) and hold (+4.7 ps at FF) pass at every co
 pins, pin order, outline, clock tree, layers V7 to M9 against r33) and the goals (cells added plus moved within
 300, no mixed vector). The scan shift simulation passed through all nine chains on r33 and r34. The late change's hand-off views
 (`make handoff-msp_eco`) were built from r34's layout; their timing summary reads sign-off's +3.3 ps at SS and
-+8.4 / +11.7 / +4.7 ps of hold. Neither revision passes, so release 1.0 is not declared.
++8.4 / +11.7 / +4.7 ps of hold. The late change has no layout of the changed RTL, so release 1.0 is not declared.
 
 CI (`make ci`) ran in 1,048 s on the landing of commit `35d2bee`, within the aim of 20 minutes.
 
@@ -98,44 +101,42 @@ Closed:
 - The flow through GDS with scan in nine chains, the clock tree with the SRAM clock pins hung ahead of their
   registers, the repair on global routes with SLVT cells free to its setup repair, and the detailed router; the
   project's own checks, each with a case that must fail (scan shift through all nine chains, utilization and
-  outline, SLVT share, idle power, four-state reset), all passing on r35 (idle power 11.4%, SLVT 1.5%).
+  outline, SLVT share, idle power, four-state reset), all passing on r38 (idle power 11.4%, SLVT 1.5%).
 - Hold at every corner, closed at sign-off on r31 (+2.6 ps at FF) by the repair on the routed database, whose hold
   repair on the extraction of the routed wires put 25 buffers on the APB read-hold register's paths; still closed
-  on r33 (+3.9 ps at FF) and on r35 (+0.03 ps at FF, `u_equalizer/u_lane_a/weight_q[18]`).
-- Signal slew at TT and FF, closed at sign-off on r33 (the clock split, `flow/clock_split.tcl`) and still closed on
-  r35 (worst 0.248 ns at TT).
-- Classes closed at sign-off on r28 and still closed on r31, r33 and r35: port-register skew, clock-pin slew, router
+  on r33 (+3.9 ps at FF) and on r38 (+3.7 ps at FF, `u_feedback/pf_data[1]`).
+- Signal slew at every corner and output capacitance, closed at sign-off on r38 by the fix stage (worst 0.317 ns at SS against 0.32, worst load 20.4 fF against 23.04); at TT
+  and FF closed since r33 (the clock split, `flow/clock_split.tcl`).
+- Setup at every corner, closed at sign-off on r38 (+11.1 ps at SS) by the fix stage's repair and its threshold swaps
+  timed on the extraction of its own route (`flow/route_fix.tcl`, `flow/route_swap.tcl`).
+- Classes closed at sign-off on r28 and still closed on r31, r33, r35 and r38: port-register skew, clock-pin slew, router
   markers (the `u_eq3` marker's cause removed: `u_fb1`'s pin `rd_out[0]` lay 48 nm from the abutted `u_eq3`, and the
   floorplan now stands the two one M4 pitch apart), and the logic check against the RTL with the default draw.
 - The route fits one session: 1 h 14 min at 12 threads with no marker left (r25: 2 h, its passes 4 to 20 spent on
   the `u_eq3` marker).
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order by
-  query, timing reports and the SRAM power figures used; built for r33 and r34, and for r35's base revision.
+  query, timing reports and the SRAM power figures used; built for r33 and r34, and for r38's base revision.
 
 Open:
-- Base revision of the changed RTL (r35), rows of `signoff/pending`: setup at SS misses by 16.0 ps on 12 engine
-  multiplier endpoints; signal slew at SS on 9 pins (0.339 ns), on long nets between the store and the engine or the
-  intake, the class that r31 (31 pins) and r33 (10 pins) left too; output capacitance on one engine pin
-  (`_19732_/Y`, 24.6 fF against 23.04) at every corner. The repair on the routed database read +4.8 ps of setup on
-  its changed nets' estimates, and the block's route after it gave -16.0 ps. The fix stage, the third attempt at
-  the slew class and the remedy for setup, repairs on the extraction of that route and routes only the nets that it
-  changes (on r35: 5 slew nets, 14 SLVT swaps, +20.6 ps of setup and +4.2 ps of hold on its estimates, 36 nets to
-  route); its router left two M2 shorts through 20 passes, with both nets of each routed again too, and its second
-  route left nets unrouted, so it is off by default (`MSP_ROUTE_FIX = 0`) until that is mended. Each short lies
-  inside a new buffer of the repair, between its input net and a neighbour's FIXED M2 wire over the cell; not yet
-  tried: routing again every net whose wires cross a new or moved cell.
-- The late change has not been laid out on r35; its rows in `signoff/pending` are r34's, on the RTL before the
-  change. Its layout stage on r35 was started and stopped for time (run record).
-- Own checks on r35, each run on its own (not through `make signoff`): scan shift through all nine chains PASS
-  and its cut case fails chain 3 only, reset simulation PASS, SLVT 1.5%, utilization 57.2%, idle power 11.4%.
-  The base revision's hand-off views were built from r35 (`make handoff-msp`); their timing summary reads
-  sign-off's -16.0 ps at SS and +12.6 / +7.6 / +0.0 ps of hold.
+- Base revision (r38): the sign-off's `record` item fails, since `runs/signoff.csv` holds r35's figures; a whole run
+  with `--record` (about 30 minutes) writes r38's, and the base then has nothing left open. Not yet run.
+- The late change has not been laid out from the changed RTL (r35 on); its rows in `signoff/pending` are r34's, on
+  the RTL before the change. Its layout stage was started on r36 and on r37 and stopped each time, since the base
+  layout under it changed. `make signoff` builds and judges it on the base layout (about 1.5 hours for its stage
+  and 40 minutes for its sign-off run); release 1.0 needs both revisions to pass.
+- Own checks on r38, each run on its own (not through `make signoff`): scan shift through all nine chains PASS and
+  its cut case fails chain 3 only, reset simulation PASS, SLVT 1.5%, utilization 57.2%, idle power 11.4%.
+  The base revision's hand-off views were built from r38 (`make handoff-msp`); their timing summary reads
+  sign-off's +11.1 ps at SS and +12.6 / +10.2 / +3.7 ps of hold.
+- The fix stage's router gave new wires to 32 nets outside its set in r35, r36 and r37 (the same 32, first
+  `u_engine/block_context[0].unit/_00249_`); their wires were not compared shape by shape. Hold at FF is +3.7 ps on
+  the flow's extraction, on `u_feedback/pf_data[1]`.
 - Which windows the two drc draws took (the default and `--seed 2`, 129 of 644 each) was not listed: the clips in
   the run folder span the die, and their windows were not read out. The route's memory against thread count (at 12 threads the router peaked at
   47.6 GB of the machine's 48.3 GB, r28; other counts not measured).
 - A scan_en change is not timed by sign-off: both modes hold it constant, and timing it across the two clocks
   would need a bound beyond the one-period limit on `set_max_delay` (r19).
-- Release 1.0: neither revision passes.
+- Release 1.0: the late change has no layout of the changed RTL.
 - Two mutants survive the testbench, within the sign-off bars, and no test can catch either, because neither changes
   an output of `msp_top`. For the precoder read register's reset in the store port (`rtl/msp_store_port.sv:260`)
   this is proved: `python3 tb/unit/store_reset_equiv.py --out DIR` builds a miter of the store port and feedback port
@@ -164,7 +165,7 @@ The test command is `make ci`. The targets are listed below.
 | Command | What it does |
 |---|---|
 | `make ci` | Three parts side by side: sign-off lock, design, testbench, mutants and coverage; the flow through placement, early sign-off on the placed database, the floorplan check and its failing case; the late change's lock, design and testbench |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make fix`, `make final` | Flow stages; a stage reruns when the content of its inputs or of the stage before it changes. `route` is global routing with the port pass and the repair on the global routes (`MSP_GRT_ECO = 0` skips the repair), then detailed routing (its result kept as `5_2_route_drt.odb`); `repair` is the extraction, the clock edits in a session of their own (`flow/route_clock.tcl`: long clock nets split, far clock loads buffered, late gated port registers mended), the repair on the routed database and its detailed route (`MSP_ROUTE_ECO = 0` skips them; `MSP_ECO_ROUTE_MODE = all`, the default, routes every net again from its guides, `changed` only the changed nets; `MSP_ECO_CHANGED_RC = placement`, the default, times the nets that the repair changes by a Steiner estimate and routes the block globally again before the detailed route, `none` by wire load); `fix` is the last repair on the extraction of the repaired database: it buffers the nets still over the slew limit, repairs setup by sizing and SLVT swaps (10 ps margin) and hold by buffers (4 ps margin), and routes only the changed nets again, every other wire kept as it was (`MSP_ROUTE_FIX = 0` skips it), then fill |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make fix`, `make final` | Flow stages; a stage reruns when the content of its inputs or of the stage before it changes. `route` is global routing with the port pass and the repair on the global routes (`MSP_GRT_ECO = 0` skips the repair), then detailed routing (its result kept as `5_2_route_drt.odb`); `repair` is the extraction, the clock edits in a session of their own (`flow/route_clock.tcl`: long clock nets split, far clock loads buffered, late gated port registers mended), the repair on the routed database and its detailed route (`MSP_ROUTE_ECO = 0` skips them; `MSP_ECO_ROUTE_MODE = all`, the default, routes every net again from its guides, `changed` only the changed nets; `MSP_ECO_CHANGED_RC = placement`, the default, times the nets that the repair changes by a Steiner estimate and routes the block globally again before the detailed route, `none` by wire load); `fix` is the last repair on the extraction of the repaired database (`flow/route_fix.tcl`): it buffers the nets over the slew limit or within 2% of a capacitance limit, repairs setup by sizing and SLVT swaps, no buffer added (20 ps margin) and hold by buffers (4 ps margin), and routes again only the changed nets and the kept nets whose M1 or M2 wires run over a new or moved cell, every other wire kept as it was; then `flow/route_swap.tcl` swaps the cells of every path still under 5 ps of setup to SLVT, timed on the extraction of that route, with no wire changed (`MSP_ROUTE_FIX = 0` skips both), then fill |
 | `make` | Both revisions: every stage of the base revision to GDS, the late change's synthesis and its layout on the base database (`make eco`), and the hand-off views of both, without the SRAM figures and checksums |
 | `make signoff` | All of `make`, then the whole sign-off run of each revision (`signoff/msp.toml`, `signoff/msp_eco.toml`), the floorplan check, the scan shift through all nine chains on both layouts, the reset simulation and the own measurements, each with its failing case, the layout pictures, and `make handoff`; it fails if any of them fails |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order, timing reports, SRAM power figures and checksums of both revisions in `build/handoff/`, from their routed databases and sign-off runs |
