@@ -97,7 +97,7 @@ Closed:
   spacing from 8 cycles up, and the APB slave's port flops clear from the synchronizer's `rst_next`, so no answer
   comes in the first cycle of an APB reset. Each has a testbench sweep that failed before the change.
 - The power grid from a drop budget (specification, section 11; r16) and its bump sites: static drop VDD 2.66%,
-  VSS 2.58% (r35); the grid's DRC rules clean.
+  VSS 2.58% (r35 and r38); the grid's DRC rules clean.
 - The flow through GDS with scan in nine chains, the clock tree with the SRAM clock pins hung ahead of their
   registers, the repair on global routes with SLVT cells free to its setup repair, and the detailed router; the
   project's own checks, each with a case that must fail (scan shift through all nine chains, utilization and
