@@ -564,7 +564,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # revision's layout, changes. eco-synth and eco-layout run their step
 # whatever the stamps say.
 INPUTS_eco_synth   ?= $(ECO_PATCH) $(ECO_TB_PATCH) $(INPUTS_synth)
-INPUTS_eco_layout  ?= flow/eco_change.tcl flow/eco_cones.py
+INPUTS_eco_layout  ?= flow/eco_change.tcl flow/kept_wires.tcl flow/eco_cones.py
 
 $(ECO_STAMPS)/layout.hash: $(ECO_STAMPS)/synth.hash $(STAMPS)/final.hash
 

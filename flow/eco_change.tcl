@@ -378,25 +378,36 @@ utl::info FLW 604 "ECO routing: [dict size $eco_touched] nets to route again."
 global_route -end_incremental
 
 # In a fresh session the detailed router routes every net that has guides,
-# wired or not, and lays new wires over old ones. Two ways to route the
-# patch, chosen by MSP_ECO_LAYOUT_ROUTE:
+# wired or not, and rips up and routes again a ROUTED net without guides
+# wherever it meets a violation. Two ways to route the patch, chosen by
+# MSP_ECO_LAYOUT_ROUTE:
 #
-# all (the default): every signal net loses its wires and keeps its guides
-#   (the kept nets' guides are the base's own global routes, the changed
-#   nets' those of the incremental round above), and the router routes the
-#   block again from them, as the base's detailed route did. Cells, the
-#   clock tree's cells and sinks and the power grid stay as they are; only
-#   signal and clock wires on M2 to M7 are laid again. The base's own route
-#   of r28's layout this way converged in five passes to no violation.
-# changed: a net that keeps its wires loses its guides, and the router takes
-#   it as a fixed neighbour. On r28's layout (run r30, 4 threads) its first
-#   pass took 43 min over the whole die and left 1,209 violations, and its
-#   second was at 1,171 when it was stopped, so it is not the default.
-set eco_route_mode [expr {[env_var_exists_and_non_empty MSP_ECO_LAYOUT_ROUTE] ? $::env(MSP_ECO_LAYOUT_ROUTE) : "all"}]
+# changed (the default): only the changed nets are routed. Every other net
+#   keeps its wires, made FIXED so that the router takes them as obstacles
+#   and never rips them up, and loses its guides for the route. A kept net
+#   whose wires on M1 or M2, or a via from them, run over a new cell would
+#   hold the tracks to that cell's pins, so it is routed again from its
+#   guides too. This is the base revision's fix stage's way
+#   (flow/route_fix.tcl), which routed 83 nets of r35's layout with no
+#   violation left. Without the FIXED type (run r30, on r28's layout) the
+#   router ripped up kept nets over the whole die and left 1,209 violations
+#   after its first pass.
+# all: every signal net loses its wires and keeps its guides (the kept nets'
+#   guides are the base's own global routes, the changed nets' those of the
+#   incremental round above), and the router routes the block again from
+#   them, as the base's detailed route did. Cells, the clock tree and the
+#   power grid stay as they are; the extracted wires of the whole block
+#   change (run r34: 11 pins over the slew limit at SS where its base had
+#   10).
+source $::env(MSP_FLOW_DIR)/kept_wires.tcl
+
+set eco_route_mode [expr {[env_var_exists_and_non_empty MSP_ECO_LAYOUT_ROUTE] ? $::env(MSP_ECO_LAYOUT_ROUTE) : "changed"}]
 if {$eco_route_mode ni {all changed}} {
     error "MSP_ECO_LAYOUT_ROUTE is '$eco_route_mode': all or changed"
 }
-set eco_saved_guides [dict create]
+set saved_guides [dict create]
+set fixed {}
+set wires_before [kept_wire_data $block]
 if {$eco_route_mode eq "all"} {
     set unrouted 0
     set unguided {}
@@ -417,29 +428,69 @@ if {$eco_route_mode eq "all"} {
     }
     utl::info FLW 607 "ECO routing: wires destroyed on $unrouted nets, all routed again from their guides."
 } else {
-    # Their guides are kept aside, for a net that the router later needs to
-    # route again (DRT-1231 below).
+    set new_boxes {}
+    foreach inst $eco_added {
+        set box [$inst getBBox]
+        lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set halfwidth [expr {round(0.02 * $micron)}]
+    set crossing 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $eco_touched [$net getName]]} {
+            continue
+        }
+        if {![kept_wire_crosses $wire $new_boxes {M1 M2} $halfwidth]} {
+            continue
+        }
+        if {[llength [$net getGuides]] == 0} {
+            error "net [$net getName] runs over a new cell and has no guides"
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            utl::info FLW 608 "Clock net [$net getName] runs over a new cell."
+        }
+        odb::dbWire_destroy $wire
+        dict set eco_touched [$net getName] 1
+        incr crossing
+    }
+    utl::info FLW 609 "ECO routing: $crossing kept nets run over the new cells and are routed again from their guides."
     set kept 0
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            set saved {}
-            foreach guide [$net getGuides] {
-                set box [$guide getBox]
-                lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-                    [$box xMax] [$box yMax] [$guide isCongested]]
-            }
-            dict set eco_saved_guides [$net getName] $saved
-            $net clearGuides
-            incr kept
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[kept_wire_type $net FIXED]} {
+            lappend fixed $net
+        }
+        dict set saved_guides [$net getName] [kept_guides $net]
+        $net clearGuides
+        incr kept
+    }
+    dict for {name _} $eco_touched {
+        set net [$block findNet $name]
+        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "net $name, changed by the patch, has no guides"
         }
     }
-    utl::info FLW 606 "ECO routing: guides cleared on $kept nets that keep their wires."
+    utl::info FLW 606 "ECO routing: $kept nets keep their wires ([llength $fixed] made FIXED), [dict size $eco_touched] routed."
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+
+# A net that the router must route again loses its wires, takes back its
+# guides and its FIXED type, and joins the routed set.
+proc eco_route_again {net} {
+    kept_restore_guides $net $::saved_guides
+    set ::fixed [lsearch -all -inline -not -exact $::fixed $net]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::eco_touched [$net getName] 1
+}
+
 # The router can stop on a pin without an access point on a net that the
 # patch did not touch (DRT-1231). That net's wires are destroyed as well and
 # the route is run again. The Tcl error carries only the message's number,
@@ -468,14 +519,85 @@ for {set attempt 1} {1} {incr attempt} {
         error "no access point on $cell/$pin, whose net [$net getName] was already being routed"
     }
     utl::warn FLW 605 "No access point on $cell/$pin, routing [$net getName] again."
-    if {[llength [$net getGuides]] == 0 && [dict exists $eco_saved_guides [$net getName]]} {
-        foreach guide [dict get $eco_saved_guides [$net getName]] {
-            lassign $guide layer via_layer x0 y0 x1 y1 congested
-            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    eco_route_again $net
+}
+
+# A violation between a routed net and a FIXED neighbour can't be mended by
+# the router, which never rips the neighbour up. The nets that its last
+# report names lose their wires, take back their guides and are routed once
+# more, every other wire FIXED, the nets routed above included.
+if {$eco_route_mode eq "changed" && [drt::detailed_route_num_drvs] > 0} {
+    set drc_file $::env(REPORTS_DIR)/6_eco_drc.rpt
+    if {![file exists $drc_file]} {
+        error "the router left [drt::detailed_route_num_drvs] violations and wrote no report ($drc_file)"
+    }
+    set stream [open $drc_file]
+    set drc_text [read $stream]
+    close $stream
+    set again {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $drc_text] {
+        set net [eco_find net [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+            set net [$block findNet $name]
+        }
+        if {$net eq "NULL"} {
+            error "net $name of the router's report is not found"
+        }
+        if {![$net isSpecial] && $net ni $again} {
+            lappend again $net
         }
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {[llength $again] == 0} {
+        error "the router left [drt::detailed_route_num_drvs] violations on no signal net"
+    }
+    foreach name [dict keys $eco_touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $net in $again || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[kept_wire_type $net FIXED]} {
+            lappend fixed $net
+        }
+        dict set saved_guides $name [kept_guides $net]
+        $net clearGuides
+    }
+    foreach net $again {
+        utl::warn FLW 610 "Router violation on [$net getName]: routing it again."
+        eco_route_again $net
+    }
+    detailed_route {*}$route_args
+}
+
+foreach net $fixed {
+    kept_wire_type $net ROUTED
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        kept_restore_guides $net $saved_guides
+    }
+}
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+    utl::warn FLW 611 "ECO routing: the router left $violations violations."
+}
+# In the changed way, every wire outside the routed set must be as read.
+if {$eco_route_mode eq "changed"} {
+    set unchanged 0
+    set moved {}
+    dict for {name entries} [kept_wire_data $block] {
+        if {![dict exists $wires_before $name] || [dict exists $eco_touched $name]} {
+            continue
+        }
+        if {[dict get $wires_before $name] eq $entries} {
+            incr unchanged
+        } else {
+            lappend moved $name
+        }
+    }
+    utl::info FLW 612 "ECO routing: [dict size $eco_touched] nets routed, $unchanged nets with their wires as read."
+    if {[llength $moved] > 0} {
+        utl::warn FLW 613 "ECO routing: [llength $moved] nets outside the routed set have new wires, first [lindex $moved 0]."
     }
 }
 if {![design_is_routed]} {
