@@ -7,20 +7,20 @@ msp,bench_idle_start_ns,8731.7
 msp,bench_latency_cycles,22
 msp,bench_mixed_vectors,1
 msp,bench_rotators,1
-msp,cell_area_um2,18943.5
+msp,cell_area_um2,18945.5
 msp,core_area_um2,60531.5
 msp,decomp_budget,3101.2
 msp,die_area_um2,62684.7
 msp,excepted_endpoints,1128
 msp,exceptions,18
-msp,hold_slack_ns,3.3e-05
+msp,hold_slack_ns,0.003719
 msp,max_delays_ns,0.943
 msp,period_ns,0.943
-msp,power_mw,94.8485
-msp,setup_slack_ns,-0.016031
+msp,power_mw,94.8507
+msp,setup_slack_ns,0.011125
 msp,synth_cells,129404
 msp,timed_endpoints,64030
-msp,wire_length_um,904964
+msp,wire_length_um,904960
 msp_eco,bench_block_cycles,3098
 msp_eco,bench_cycles_per_vector,8
 msp_eco,bench_decomp_cycles,3101
