@@ -33,12 +33,11 @@ repair. The chip must link and time them with the kit's NLDM libraries of all
 three (``asap7sc7p5t_*_{L,R,SL}VT_{SS,TT,FF}_nldm``) and with the libraries of
 the two fakeram macros.
 
-The design is not signed off. The RTL was changed after runs r33 and r34 (the
-detector's layer-4 slicer and the APB reset of the port flops). Run r38 is the
-base revision's layout of the changed RTL, judged by the whole sign-off run;
-its status is given in section 10. The late change has not yet
-been laid out from the changed RTL, so its figures (run r34) are of the RTL
-before the change. Each measured figure in these notes names the run it comes from.
+Both revisions pass the sign-off run. The RTL was changed after runs r33
+and r34 (the detector's layer-4 slicer and the APB reset of the port flops).
+Run r38 is the base revision's layout of the changed RTL and run r39 the late
+change's, made on r38's layout; their status is given in section 10. Each
+measured figure in these notes names the run it comes from.
 The SRAM macros have a typical view only, so every figure that rests on them
 (their power, the static drop and timing on paths to and from the macros) is
 an estimate.
@@ -67,8 +66,7 @@ Mixed sets               At most one vector an update (one in  None
                          the 8 updates of the mixed-set run,
                          run r28)
 Block cycle counts       The specification, section 6.4        The same
-Layout                   Routed to GDS (run r38)               Routed to GDS from the base layout (run r34,
-                                                               RTL before the r35 change)
+Layout                   Routed to GDS (run r38)               Routed to GDS from the base layout (run r39)
 =======================  ====================================  ==============================================
 
 The two revisions are identical at the ports, in the pins and their order, in
@@ -81,14 +79,13 @@ sections 7.3 and 7.4, and what a vector sees in each is in the interface
 specification, section 6.5.
 
 The late change exists as a patch of the store port's commit logic, with its
-own testbench run. On the layout of run r33 (RTL before the r35 change) its
-patch is 5 cells added and 13 removed, with no register added, beside the store port (run r34). The block
-is then routed again from the base's guides. Its sign-off holds ports,
-pins, pin order, outline, clock tree and the supply layers to the base
-layout, and these all pass. Its open item is the base revision's own: pin
-slew at SS on long nets between the store and the engine or the intake
-(section 10). Unless a figure names run r34, the layout, timing and power figures in
-these notes are the base revision's.
+own testbench run. On the layout of run r38 its patch is 5 cells added and
+12 removed, with no register added, beside the store port (run r39). Only
+the changed nets are routed; every other wire stays as in the base layout.
+Its sign-off holds ports, pins, pin order, outline, clock tree and the
+supply layers to the base layout, and these all pass. Unless a figure names
+run r39, the layout, timing and power figures in these notes are the base
+revision's.
 
 3 Clocks
 ========
@@ -261,7 +258,7 @@ a synchronizer. The ASAP7 scan flops (``SDFH*``) have an inverted output (QN)
 only, so a chain may invert its data. The pattern tools must take each
 chain's polarity from the stitched netlist. The project's scan shift
 simulation passed through all nine chains on the layouts of runs r33, r34,
-r35 and r38.
+r35, r38 and r39.
 
 ``scan_en`` is driven by the tester and held constant in each mode, at 0 in
 the ``func`` mode and at 1 in the ``shift`` mode, where both clocks run at
@@ -366,32 +363,37 @@ transmitter keeps its last precoder for that block.
 10 Sign-off status
 ==================
 
-The design is not signed off: the late change has no layout of the changed
-RTL. In run r38 the whole sign-off run judged the base revision's layout of
-the changed RTL (the repair on the routed database and every net routed
-again, as in run r35, then the fix stage: slew and capacitance buffers,
-setup and hold repair on the extraction of the routed wires, only the
-changed nets and the nets over new cells routed again, and threshold swaps
-timed on that route's extraction) in the ``func`` and ``shift`` modes at SS,
-TT and FF. Every check passed except the comparison of its figures with those
-recorded from run r35 (the record of run r38's figures is still to be
-written), so its verdict is not yet a pass. Setup at every corner (+11.1 ps at SS), hold at
-every corner (+3.7 ps at FF), pin slew (worst 0.317 ns at SS) and output
-capacitance (worst 20.4 fF against 23.04), the static drop (VDD 2.66%, VSS
-2.58%), DRC in the 129 of 644 windows drawn, routing (no marker),
-port-register arrival, clock-pin slew, function, the logic check against the
-RTL, equivalence with the synthesized netlist, LVS, power and the
-constraints passed.
+Both revisions of the changed RTL pass the whole sign-off run (SIGNOFF
+PASS), in the ``func`` and ``shift`` modes at SS, TT and FF.
 
-The DRC check also reported 60,995 markers in rules that it does not
-judge; these were not investigated.
+The base revision's layout is run r38: the repair on the routed database
+and every net routed again, as in run r35, then the fix stage (slew and
+capacitance buffers, setup and hold repair on the extraction of the routed
+wires, only the changed nets and the nets over new cells routed again) and
+threshold swaps timed on that route's extraction. Setup at every corner
+(+11.1 ps at SS), hold at every corner (+3.7 ps at FF), pin slew (worst
+0.317 ns at SS) and output capacitance (worst 20.4 fF against 23.04), the
+static drop (VDD 2.66%, VSS 2.58%), DRC in the 129 of 644 windows drawn,
+routing (no marker), port-register arrival, clock-pin slew, function, the
+logic check against the RTL, equivalence with the synthesized netlist, LVS,
+power, the constraints and the comparison with the recorded figures passed.
 
-The late change's last whole sign-off run (run r34, on the layout of run
-r33, RTL before the r35 change) left pin slew at SS open on 11 pins, worst
-0.350 ns, 9 of them the base revision's. Setup (+3.3 ps at SS), hold (+4.7
-ps at FF), pin slew at TT and FF, port-register arrival, clock-pin slew, the
-frozen items against the base layout and its goals passed. It has not been
-laid out from the changed RTL.
+The late change's layout is run r39: its patch (5 cells added and 12
+removed beside the store port, no register added) on r38's layout, with
+only the changed nets routed and every other wire kept. Its sign-off run
+passed the same checks with the same figures but hold at FF (+3.2 ps, on
+the same endpoint as the base's), and the frozen items against r38 (ports,
+pins, pin order, outline, clock tree, layers V7 to M9, no cell moved) and
+its goals (5 cells added, no mixed vector).
+
+The hold margin at FF (3.2 to 3.7 ps, on ``u_feedback/pf_data[1]``, whose
+input is ``pf_ready``) and the slew margin at SS (3 ps) are small. The hold
+figure rests on the minimum input delay of 0 in section 5: the top must not
+change ``pf_ready`` before the mean arrival of ``clk`` at the port
+registers.
+
+The DRC check also reported 60,995 (r38) and 61,007 (r39) markers in rules
+that it does not judge; these were not investigated.
 
 Besides these items, the wrap of the 32-bit status counters at 2^32 is not
 tested (the specification, section 13.2).

@@ -190,8 +190,18 @@ then removed, so that the next run writes r38's figures there, and a third
 run was made (``-j 11``, 31 minutes). Every check passed as in the second;
 ``record`` gave an error, ``runs/signoff.csv has no row for msp: run once
 with --record, and commit it``, so the verdict is again SIGNOFF FAIL on
-that item alone. The rows were put back as r35 left them, and the run with
-``--record`` that writes r38's figures was not made in this session.
+that item alone. The rows were put back as r35 left them.
+
+A fourth run, with ``--record`` (``signoff run signoff/msp.toml -j 12
+--record``, 31 minutes, on the flow of commit ``fee5bdb`` and nothing else
+running), passed every check, wrote r38's 22 figures to
+``runs/signoff.csv`` (setup 0.011125 ns, hold 0.003719 ns, cell area
+18,945.5 um2, power 94.8507 mW) and ended:
+
+.. code-block:: text
+
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS msp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The figures of the second run (the third read the same layout):
 
@@ -230,5 +240,4 @@ hand-off views were built from r38 (``make handoff-msp``, after the third
 sign-off run); their timing summary reads +11.1 / +142.8 / +210.0 ps of
 setup and +12.6 / +10.2 / +3.7 ps of hold at SS / TT / FF in the func mode.
 
-The late change was not laid out on r38 in this run record's session: its
-layout stage takes about 1.5 hours and its sign-off run 40 minutes.
+The late change's layout on r38 is run r39 (``runs/r39_eco_on_r38.rst``).

@@ -37,4 +37,5 @@ r34,late change (make eco) on r33 layout: patch 5 added 13 removed; whole block 
 r35,changed RTL; route stage then repair on the routed database with the clock edits (flow/route_clock.tcl); fix stage not applied (MSP_ROUTE_FIX=0: its route left two M2 shorts and then unrouted nets); whole sign-off (SIGNOFF FAIL: setup at SS; electrical: slew at SS and one output capacitance),-0.0160,-0.097,0.0000,0,0 router markers; 60942 unjudged in 129 windows,18943.5,57.19,r35_rtl_change.rst
 r36,fix stage on r35's repaired database (slew buffers and setup and hold repair; kept nets over new cells routed again); whole sign-off (SIGNOFF FAIL: one output capacitance; rtl check failed under load; stale pending rows),0.0003,0.000,0.0032,0,0 router markers,18945,57.2,r36_fix_stage.rst
 r37,fix stage with capacitance pins within 2% of their limit; flow extraction only (setup -2.8 ps at SS; no slew or capacitance pin over); no sign-off run,-0.0028,,0.0036,0,0 router markers,,57.2,r36_fix_stage.rst
-r38,r37 then threshold swaps on the fix stage's extraction (flow/route_swap.tcl; 14 cells); whole sign-off twice (SIGNOFF FAIL on record alone: runs/signoff.csv holds r35 figures; --record not yet run),0.0111,0.000,0.0037,0,0 router markers; 60995 unjudged in 129 windows,18945,57.2,r36_fix_stage.rst
+r38,r37 then threshold swaps on the fix stage's extraction (flow/route_swap.tcl; 14 cells); whole sign-off four times (second and third SIGNOFF FAIL on record alone: runs/signoff.csv held r35 figures; fourth with --record: SIGNOFF PASS),0.0111,0.000,0.0037,0,0 router markers; 60995 unjudged in 129 windows,18945,57.2,r36_fix_stage.rst
+r39,late change (make eco) on r38 layout: patch 5 added 12 removed; only the 25 changed nets routed with every other wire FIXED; whole msp_eco sign-off with --record (SIGNOFF FAIL on r34's stale slew rows alone; rows removed),0.0111,0.000,0.0032,0,0 router markers; 61007 unjudged in 129 windows,18944.8,57.19,r39_eco_on_r38.rst
