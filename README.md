@@ -135,8 +135,10 @@ Open:
   stages that were up to date. Each stage of both revisions was run through `make` from committed files.
 - Thin margins on both revisions: hold at FF is +3.7 ps (base) and +3.2 ps (late change) on
   `u_feedback/pf_data[1]`, whose input is the port `pf_ready`, and the worst signal slew at SS is 0.3169 ns against
-  0.32. The late change's hand-off views read +3.7 ps of hold at FF where its sign-off reads +3.2; the 0.5 ps was
-  not traced.
+  0.32. The late change's hand-off views read +3.7 ps of hold at FF where its sign-off reads +3.2. The data path is the
+  same to 0.1 ps: the input delay's reference register differs (sign-off's constraints of r39 take
+  `u_engine/block_context[0].unit/rotator/valid[0][4]/CLK`, 0.6 ps earlier than r38's `u_store/cs_wdata_q[359]/CLK`;
+  the views take `u_store/cs_wdata_q[95]/CLK`).
 - The late change's route of 25 nets took 43 minutes and 47.7 GB at 12 threads, since the detailed router walks the
   whole die. `flow/route_fix.tcl` keeps its own copy of the procedures of `flow/kept_wires.tcl` (under the prefix
   `fix_`), because any change to it reruns the base revision's fix stage; the copies are the same code.
