@@ -124,7 +124,7 @@ sign-off) read +11.1 / +142.8 / +210.0 ps of setup and +12.6 / +10.2 / +3.7
 ps of hold at SS / TT / FF in the func mode; the views' hold at FF is 0.5 ps
 above sign-off's here, where r38's views and r38's sign-off agreed. The two
 sign-off reports of that path (``timing/func/FF/hold.rpt`` of each run) have
-the same data path to 0.5 ps; the launch side differs, because the input
+the same data path to 0.1 ps; the launch side differs, because the input
 delay of ``pf_ready`` is referred to another register in each run's
 constraints (``effective.sdc``): r38's to ``u_store/cs_wdata_q[359]/CLK``,
 arriving at 317.7 ps, r39's to
