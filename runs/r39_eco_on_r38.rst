@@ -162,3 +162,22 @@ run's report, all equal those of the runs with ``--record`` but the RTL
 simulation's run time. ``vt_share`` on r39's database, run by hand
 (``openroad -python scripts/vt_share.py build/eco/results/6_final.odb``),
 gave PASS SLVT 1.5% of 147868 cells.
+
+Runs with --release
+-------------------
+
+After ``make signoff``, ``signoff run signoff/msp.toml -j 7 --release --out
+build/signoff/release_msp`` and the same for ``msp_eco`` ran side by side
+(about an hour each). The base run ended ``SIGNOFF FAIL msp (not signed
+off): 28 passed; failed: rtl``; the late change's failed ``rtl`` too:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 178 of 15092 registers' next states differ from the RTL: u_engine.scalar.step[1].remainder[24], u_detector.cancel_im_q[0], ...
+           note: 21 registers of the RTL have no partner: u_detector.symbol3_q[11], u_detector.symbol3_q[8], u_detector.symbol3_q[4], u_detector.symbol3_q[1], u_detector.product_rr_q[0] and 16 more
+           note: 8 registers of the final netlist have no partner: u_engine.block_context[0].unit._35677_, ... and 3 more
+
+This is the failure of r36's sign-off run (178 registers, under load, ``-j
+4``). The runs alone at ``-j 10`` to ``-j 12`` on the same netlists matched
+15,221 registers and passed. The cause was not traced.

@@ -142,7 +142,14 @@ Open:
 - The late change's route of 25 nets took 43 minutes and 47.7 GB at 12 threads, since the detailed router walks the
   whole die. `flow/route_fix.tcl` keeps its own copy of the procedures of `flow/kept_wires.tcl` (under the prefix
   `fix_`), because any change to it reruns the base revision's fix stage; the copies are the same code.
-- No run with `--release` was made.
+- The runs with `--release` (`signoff run signoff/msp.toml --release` and the same for `msp_eco`, `-j 7` each, side
+  by side, after `make signoff`) failed on `rtl` alone in the base run (28 passed), and on `rtl` in the late
+  change's run too: "178 of 15092 registers' next states differ from the RTL", with 21 RTL registers (among them
+  `u_detector.symbol3_q` and `product_rr_q`, listed under `[[retimed]]`) and 8 final-netlist registers without a
+  partner. The base's run of r36 (under load, `-j 4`) failed the same way, with the same 178, while every run
+  alone at `-j 10` to `-j 12` (r38 four times, r39 twice) matched 15,221 registers and passed. The netlists are
+  the same in passing and failing runs, so the register matching changes with the run, not with the design; the
+  cause was not traced, and no release is declared.
 - The fix stage's router gave new wires to 32 nets outside its set in r35, r36 and r37 (the same 32, first
   `u_engine/block_context[0].unit/_00249_`); their wires were not compared shape by shape. The same comparison in
   the late change's route (r39) found no such net, so the FIXED type's round trip changes no wire, and the 32 are
