@@ -148,8 +148,8 @@ Open:
   `u_detector.symbol3_q` and `product_rr_q`, listed under `[[retimed]]`) and 8 final-netlist registers without a
   partner. The base's run of r36 (under load, `-j 4`) failed the same way, with the same 178, while every run
   alone at `-j 10` to `-j 12` (r38 four times, r39 twice) matched 15,221 registers and passed. The netlists are
-  the same in passing and failing runs, so the register matching changes with the run, not with the design; the
-  cause was not traced, and no release is declared.
+  the same in passing and failing runs, so the failure follows the run (its load, its thread count or the
+  `--release` flag), not the netlist; the cause was not traced, and no release is declared.
 - The fix stage's router gave new wires to 32 nets outside its set in r35, r36 and r37 (the same 32, first
   `u_engine/block_context[0].unit/_00249_`); their wires were not compared shape by shape. The same comparison in
   the late change's route (r39) found no such net, so the FIXED type's round trip changes no wire, and the 32 are
