@@ -169,7 +169,8 @@ Runs with --release
 After ``make signoff``, ``signoff run signoff/msp.toml -j 7 --release --out
 build/signoff/release_msp`` and the same for ``msp_eco`` ran side by side
 (about an hour each). The base run ended ``SIGNOFF FAIL msp (not signed
-off): 28 passed; failed: rtl``; the late change's failed ``rtl`` too:
+off): 28 passed; failed: rtl``, the late change's ``SIGNOFF FAIL msp_eco
+(not signed off): 29 passed; failed: rtl``, both with:
 
 .. code-block:: text
 
