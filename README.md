@@ -143,9 +143,9 @@ Open:
   whole die. `flow/route_fix.tcl` keeps its own copy of the procedures of `flow/kept_wires.tcl` (under the prefix
   `fix_`), because any change to it reruns the base revision's fix stage; the copies are the same code.
 - The runs with `--release` (`signoff run signoff/msp.toml --release` and the same for `msp_eco`, `-j 7` each, side
-  by side, after `make signoff`) failed on `rtl` alone in both (28 and 29 passed): "178 of 15092 registers' next states differ from the RTL", with 21 RTL registers (among them
-  `u_detector.symbol3_q` and `product_rr_q`, listed under `[[retimed]]`) and 8 final-netlist registers without a
-  partner. The base's run of r36 (under load, `-j 4`) failed the same way, with the same 178, while every run
+  by side, after `make signoff`) failed on `rtl` alone in both (28 and 29 passed): "178 of 15092 registers' next
+  states differ from the RTL", with 21 RTL registers (among them `u_detector.symbol3_q` and `product_rr_q`, listed
+  under `[[retimed]]`) and 8 final-netlist registers without a partner. The base's run of r36 (under load, `-j 4`) failed the same way, with the same 178, while every run
   alone at `-j 10` to `-j 12` (r38 four times, r39 twice) matched 15,221 registers and passed. The netlists are
   the same in passing and failing runs, so the failure follows the run (its load, its thread count or the
   `--release` flag), not the netlist; the cause was not traced, and no release is declared.
