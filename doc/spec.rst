@@ -1054,6 +1054,16 @@ Run                          Purpose
 ``+test=r12_mixed_set``      Vectors during commits, mixed sets counted
 ===========================  =================================================================
 
+Every run above starts the simulation with all registers and memory bits at
+zero. Sign-off runs the workload once more from an all-ones start (Verilator's
+``+verilator+rand+reset+1``), as an extra bench of its coverage and mutant
+checks, because a data register without reset that never loads keeps its
+power-up value and can be wrong only when that value is not zero. The
+reciprocal's saturation stages in the scalar pipeline are an example. Held at
+zero, they change only reciprocals of diagonal elements of 1,024 (2^-6) or
+less, which belong to degenerate blocks (section 6.6) whose words are never
+written. Held at one, they saturate every W and b word.
+
 13.2 Figures
 ------------
 

@@ -104,6 +104,20 @@ names  = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "a
 reason = "CONTROL[1:0] and STATS_CLEAR[0] are the only writable fields, so write data bits 31 to 2 are never used"
 
 # ----------------------------------------------------------------------------
+# Power-up start
+# ----------------------------------------------------------------------------
+
+# The bench's runs start every register at zero, so a data register that
+# keeps its power-up value looks right in all of them. This run starts every
+# register and memory bit at one: a reciprocal stage stuck at one saturates
+# every W and b word, and the decisions go wrong.
+[[extra_bench]]
+top       = "msp_tb"
+files     = ["tb/msp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload +verilator+rand+reset+1"]
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 
