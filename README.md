@@ -86,7 +86,7 @@ order, outline, clock tree, layers V7 to M9, 0 cells moved against r38) and the 
 vector). The layout stage of r34, on the RTL before the change, had routed the whole block again and left 11 pins
 over the slew limit; the route of only the changed nets keeps the base's wires and so its margins.
 
-CI (`make ci`) passed in 873 s on the landing of commit `a2e9183`, within the aim of 20 minutes.
+CI (`make ci`) passed in 1,114 s on the landing of commit `17d7515`, within the aim of 20 minutes.
 
 ## Closed and open
 
@@ -97,8 +97,19 @@ Closed:
   block of `rtl/msp_store_port.sv`.
 - Testbench: 16 items of the bench check pass, with mutants and coverage in CI. Coverage is 99.87% of lines and of
   branches, with two exclusions for code that only a second rotator reaches (their reasons are in
-  `signoff/msp.toml`). The mutant run caught 29 of 30 and 20 of 20 (r28). The bench also passes on the synthesized
-  and on the routed netlist (`gatesim`, r28).
+  `signoff/msp.toml`). The mutant run caught 29 of 30 and 19 of 20, its survivors the two under Open (sign-off of
+  the sources at commit `d735752`, with the power-up run). The bench also passes on the synthesized and on the
+  routed netlist (`gatesim`, r28).
+- Power-up start: the coverage and mutant checks of both revisions also run the workload from an all-ones start
+  (`+verilator+rand+reset+1`, an extra bench in `signoff/msp.toml` and `signoff/msp_eco.toml`), and it passes on
+  both (commit `d735752`). The twelve bench runs start from zeros, and from zeros no output can show a saturation
+  stage of the scalar pipeline that never loads (`rtl/msp_engine_scalar.sv`, `saturate[3]` taking its own value):
+  held at zero it drops only the saturation of reciprocals of 1,024 (2^-6) or less, and a block with such a diagonal
+  element is degenerate (threshold 4,160), so its W and b words are never written. With that line changed in a copy
+  of the sources, the power-up run fails both checks (`BENCH FAIL workload: 26 errors`, the first a wrong decision
+  at edge 11,375) and the sign-off run of the sources ends SIGNOFF FAIL, where the twelve bench runs still pass.
+  Sign-off's `faults` check can't hold this case as a planted fault, because the failing extra run turns those
+  checks into errors rather than a passing item into a failing one, so no fault entry was added.
 - RTL freeze at `NUM_ROTATORS` = 1, with the outline fixed from the frozen netlist: core 269.46 x 224.64 um, die
   273.78 x 228.96 um, 53.0% starting utilization at 1.2:1 (derivation in the specification, section 9.1).
 - RTL change after the freeze (r35): layer 4 of the detector has a slicer of its own, so vectors may come at any
