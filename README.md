@@ -86,7 +86,9 @@ order, outline, clock tree, layers V7 to M9, 0 cells moved against r38) and the 
 vector). The layout stage of r34, on the RTL before the change, had routed the whole block again and left 11 pins
 over the slew limit; the route of only the changed nets keeps the base's wires and so its margins.
 
-CI (`make ci`) passed in 1,114 s on the landing of commit `17d7515`, within the aim of 20 minutes.
+CI (`make ci`) passed in 1,114 s on the landing of commit `17d7515`, within the aim of 20 minutes. A local run of
+`.ci/run` on a clean clone of commit `822a268`, which adds the power-up run, passed in 1,323 s, over the aim; its
+mutant check, which builds that run as a bench of its own, took 1,196 s of it.
 
 ## Closed and open
 
